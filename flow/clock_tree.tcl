@@ -48,67 +48,18 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -repair_clock_nets -no_insertion_delay
 
 # ------------------------------------------------------------------------------
-# SRAMs on the register tree
-# ------------------------------------------------------------------------------
-
-# Leaf nets of the tree that reach registers without a clock gate, each
-# with the location of its driver
-proc register_leaves {net} {
-  set leaves {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      set output [[$inst getFirstOutput] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[register_leaves $output]
-      }
-    } elseif {[regexp {^(SDF|DFF)} $master]} {
-      incr registers
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$registers && $driver ne "NULL"} {
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $x $y]
-  }
-  return $leaves
-}
-
-set leaves [register_leaves $clock_net]
-puts "Ungated register leaves on clk: [llength $leaves]"
-
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  set nearest {}
-  set best 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
-    }
-  }
-  $iterm connect $nearest
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double($dbu)}]]
-}
-
-# ------------------------------------------------------------------------------
 # Branch balancing
 # ------------------------------------------------------------------------------
 
 # Late rising arrival of each register clock pin at the slow corner, in ps,
-# keyed by its database pin
-proc register_arrivals {clock} {
+# keyed by its database pin, or of each SRAM clock pin
+proc register_arrivals {clock {macros 0}} {
   sta::find_requireds
   set arrivals [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] != $macros} {
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -214,12 +165,127 @@ foreach pass {1 2} {
   detailed_placement
 }
 
+# ------------------------------------------------------------------------------
+# SRAMs on the register tree
+# ------------------------------------------------------------------------------
+
+# Leaf nets of the tree that reach registers without a clock gate, each
+# with the location of its driver
+proc register_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[register_leaves $output]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers && $driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $net $x $y]
+  }
+  return $leaves
+}
+
+set leaves [register_leaves $clock_net]
+puts "Ungated register leaves on clk: [llength $leaves]"
+
+# Input net of the buffer that drives the given clock net, or the net
+# itself at the root
+proc clock_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return $net
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+# Each SRAM gets a clock buffer of its own once the branches are balanced,
+# so that its large clock pin loads no register leaf. The buffer hangs two
+# levels above the nearest leaf and therefore sits beside the leaf's parent
+# buffer, which clocks the SRAM about one buffer stage ahead of the
+# registers around it. The offset is taken from the setup slack of the SRAM
+# inputs and given to their 50 ps hold time.
+set sram_levels 2
+set sram_count 0
+set sram_leaves [dict create]
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  set best 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  set source $nearest
+  for {set level 0} {$level < $sram_levels} {incr level} {
+    set source [clock_parent $source]
+  }
+  set name   sram_clock_[incr sram_count]
+  set loads {}
+  foreach pin [$nearest getITerms] {
+    if {[$pin getIoType] eq "INPUT"} {
+      lappend loads $pin
+    }
+  }
+  dict set sram_leaves $name $loads
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  puts [format "%s/%s on %s from %s, nearest leaf %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$source getName] [$nearest getName]]
+}
+
+detailed_placement
+
 estimate_parasitics -placement
 foreach clock {clk ring_clk} {
   set times [dict values [register_arrivals $clock]]
   puts [format "Balanced %-8s arrivals %.1f to %.1f ps" $clock \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
+
+# SRAM offsets against the registers of the nearest leaf
+set registers [register_arrivals clk]
+set handle [open $reports/sram_clock_offsets.txt w]
+dict for {pin arrival} [register_arrivals clk 1] {
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  set times {}
+  foreach iterm [dict get $sram_leaves [$buffer getName]] {
+    if {[dict exists $registers $iterm]} {
+      lappend times [dict get $registers $iterm]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set line [format "%-48s %7.1f ps, leaf %7.1f ps, offset %6.1f ps" [[$pin getInst] getName] \
+    $arrival $mean [expr {$arrival - $mean}]]
+  puts $line
+  puts $handle $line
+}
+close $handle
 
 # ------------------------------------------------------------------------------
 # Checks

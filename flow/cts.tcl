@@ -4,18 +4,8 @@
 # ==============================================================================
 
 source flow/open.tcl
-read_db $build/5_1_tree.odb
-source flow/scenes.tcl
-
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_layer
-set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-pad_selectors
-
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_modes
+open_timing_stage 5_2_scan.odb
+read_timing placement
 report_scenes tree
 
 # ------------------------------------------------------------------------------

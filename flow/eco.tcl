@@ -4,20 +4,11 @@
 # ==============================================================================
 
 source flow/open.tcl
-read_db $build/6_route.odb
-source flow/scenes.tcl
+open_timing_stage 6_route.odb
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_layer
-set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-pad_selectors
-
-# The kit has one set of extraction rules, so every scene reads the same
-# parasitics, each on its own.
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_route.spef
+# Extraction rewrites every wire and drops the router's patches, after
+# which the router reads the whole block back as violations. Repair
+# therefore reads the SPEF written when the routed database was.
 foreach scene $scenes {
   read_spef -corner $scene $build/6_route.spef
 }
@@ -85,9 +76,25 @@ global_route -end_incremental
 if {[llength $changed]} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
+if {[check_antennas -report_file $reports/antennas_eco.txt]} {
+  repair_antennas -iterations 5
+  detailed_route -output_drc $reports/eco_drc_antennas.rpt -verbose 1
+  check_antennas -report_file $reports/antennas_eco.txt
+}
 if {![design_is_routed]} {
   error "Some nets are not routed"
 }
-check_antennas -report_file $reports/antennas_eco.txt
 
 write_db $build/6_eco.odb
+
+# ------------------------------------------------------------------------------
+# Timing on the new wires
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_eco.spef
+foreach scene $scenes {
+  read_spef -corner $scene $build/6_eco.spef
+}
+report_scenes eco

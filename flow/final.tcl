@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/open.tcl
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 source flow/scenes.tcl
 
 set block [ord::get_db_block]
@@ -43,6 +43,7 @@ if {abs($covered - 100.0) > 0.001} {
 
 global_connect
 check_supplies
+check_port_buffers
 
 # ------------------------------------------------------------------------------
 # Views
@@ -54,17 +55,7 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fillers $tap_master] $build/6_final.v
 
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-
-# The kit has one set of extraction rules, so both corners read the same
-# file, each on its own.
-foreach scene $scenes {
-  read_spef -corner $scene $build/6_final.spef
-}
-set ::clock_tree_built 1
-read_modes
+read_timing extracted $build/6_final.spef
 
 # ------------------------------------------------------------------------------
 # Timing

@@ -4,25 +4,18 @@
 # ==============================================================================
 
 source flow/open.tcl
-read_db $build/5_cts.odb
-source flow/scenes.tcl
-
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_layer
-set_dont_use $dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-pad_selectors
-
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_modes
+open_timing_stage 5_cts.odb
+read_timing placement
 
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.30
+# Most first-pass markers of the detailed router were end-of-line keep-outs
+# and spacing on M2 and M3, while the layers above stayed under a fifth
+# used, so global route keeps more of M2 and M3 free for pin access.
+set_global_routing_layer_adjustment M2    0.65
+set_global_routing_layer_adjustment M3    0.45
 set_global_routing_layer_adjustment M4-M7 0.20
 
 # Any overflow left after the congestion iterations stops the stage here.
@@ -37,7 +30,12 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_scenes grt
 
-set hold_margin 5
+# Over 11,000 endpoints of the second pass within 30 ps of a hold miss,
+# extraction after detailed routing moved the slack by -0.6 ps at the
+# median and by -8 ps at the first percentile at both corners, against the
+# global-route estimate. The hold margin covers that. The few worse paths
+# are left to the ECO stage on extracted wires.
+set hold_margin 8
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -86,3 +86,64 @@ proc pad_selectors {} {
   set_placement_padding -left $::selector_pad -right $::selector_pad -instances $selectors
   puts "Padded [llength $selectors] selector cells"
 }
+
+# ------------------------------------------------------------------------------
+# Stages after the clock tree
+# ------------------------------------------------------------------------------
+
+# Database, both modes at both corners, wire models, cell and layer choice
+proc open_timing_stage {database} {
+  read_db $::build/$database
+  uplevel #0 source flow/scenes.tcl
+  uplevel #0 source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_layer
+  set_dont_use $::dont_use
+  set_routing_layers -signal $::min_layer-$::max_layer -clock M4-$::max_layer
+  pad_selectors
+}
+
+# Port delays count from the register arrivals of the built tree, so the
+# constraints are read once the parasitics are in place. Extracted wires
+# are written to the given SPEF, which every scene reads on its own,
+# because the kit has one set of extraction rules.
+proc read_timing {parasitics {spef ""}} {
+  if {$parasitics eq "extracted"} {
+    define_process_corner -ext_model_index 0 rules
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach scene $::scenes {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    estimate_parasitics -$parasitics
+  }
+  set ::clock_tree_built 1
+  read_modes
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Each signal port must meet a buffer and nothing else, so that the port
+# budgets see one known cell at the pin. Clock ports feed the tree roots.
+proc check_port_buffers {} {
+  set unbuffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+        lappend unbuffered [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $unbuffered]} {
+    error "[llength $unbuffered] ports meet logic without a buffer: [lrange $unbuffered 0 9]"
+  }
+  puts "Every signal port meets a buffer"
+}

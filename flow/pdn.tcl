@@ -50,11 +50,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m89_cut_pitch
 # Macro grids
 # ------------------------------------------------------------------------------
 
-# The macros' supply pins are M4 stripes, reached from the core M5 straps
-# that pass over them.
+# The macros' supply pins are M4 stripes. The core M5 straps alone leave
+# one or two per macro, too few for the register files, so the macro grid
+# adds its own M5 straps and ties them to the core M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing 0.072 \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

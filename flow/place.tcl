@@ -23,6 +23,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Each buffer is placed at its pin. The scan inputs are buffered too,
+# because their case analysis is off here.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+check_port_buffers
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -41,6 +50,7 @@ check_placement -verbose
 
 global_connect
 check_supplies
+check_port_buffers
 
 # ------------------------------------------------------------------------------
 # Reports

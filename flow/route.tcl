@@ -32,3 +32,9 @@ if {![design_is_routed]} {
 }
 
 write_db $build/6_route.odb
+
+# The ECO stage repairs on these wires. Extraction comes after the database
+# is written, because it drops the router's patches.
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route.spef

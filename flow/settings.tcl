@@ -5,7 +5,11 @@
 
 set design          torne_ats
 set platform        $::env(FLOW_HOME)/platforms/asap7
+# A scratch build folder may be named in FLOW_BUILD
 set build           build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build $::env(FLOW_BUILD)
+}
 set reports         $build/reports
 set threads         8
 
@@ -103,11 +107,14 @@ set m5_pitch        5.4
 set m6_width        0.288
 set m6_pitch        5.4
 set m7_width        0.544
-set m7_pitch        21.6
+set m7_pitch        10.8
 set m89_width       1.6
 set m89_pitch       21.6
 set m67_cut_pitch   0.078
 set m89_cut_pitch   0.114
+set macro_m5_width  0.120
+set macro_m5_pitch  2.16
+set macro_m5_offset 0.300
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -84,6 +84,7 @@ signoff: final views
 	$(SIGNOFF) run signoff/torne_ats.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats; \
 	verdict=$$?; \
 	$(MAKE) xcheck xcheck-selftest check-floorplan && \
+	CHECK_DB=build/flow/6_final.odb $(MAKE) check-floorplan && \
 	$(MAKE) clock-report CLOCK_DATABASE=build/flow/6_final.odb && \
 	$(MAKE) scan-check DB=build/flow/6_final.odb && \
 	exit $$verdict

@@ -29,7 +29,10 @@ views:        $(BUILD)/views/torne_ats_ss.lib $(BUILD)/views/torne_ats_ff.lib
 $(HASHES)/tree.sha: $(OPEN) flow/clock_tree.tcl constraints/func.sdc $(BUILD)/4_place.odb FORCE
 	$(digest)
 
-$(HASHES)/cts.sha: $(OPEN) $(SCENES) flow/cts.tcl $(BUILD)/5_1_tree.odb FORCE
+$(HASHES)/order.sha: $(OPEN) $(SCENES) flow/scan_order.tcl $(BUILD)/5_1_tree.odb FORCE
+	$(digest)
+
+$(HASHES)/cts.sha: $(OPEN) $(SCENES) flow/cts.tcl $(BUILD)/5_2_scan.odb FORCE
 	$(digest)
 
 $(HASHES)/grt.sha: $(OPEN) $(SCENES) flow/global_route.tcl $(BUILD)/5_cts.odb FORCE
@@ -38,10 +41,10 @@ $(HASHES)/grt.sha: $(OPEN) $(SCENES) flow/global_route.tcl $(BUILD)/5_cts.odb FO
 $(HASHES)/route.sha: $(OPEN) flow/route.tcl $(BUILD)/6_1_grt.odb FORCE
 	$(digest)
 
-$(HASHES)/eco.sha: $(OPEN) $(SCENES) flow/eco.tcl $(BUILD)/6_route.odb FORCE
+$(HASHES)/eco.sha: $(OPEN) $(SCENES) flow/eco.tcl $(BUILD)/6_route.odb $(BUILD)/6_route.spef FORCE
 	$(digest)
 
-$(HASHES)/final.sha: $(OPEN) $(SCENES) flow/final.tcl $(BUILD)/6_route.odb FORCE
+$(HASHES)/final.sha: $(OPEN) $(SCENES) flow/final.tcl $(BUILD)/6_eco.odb FORCE
 	$(digest)
 
 $(HASHES)/views.sha: $(COMMON) flow/views.tcl constraints/func.sdc $(BUILD)/6_final.odb FORCE
@@ -60,6 +63,9 @@ $(HASHES)/picture.sha: flow/layout_picture.py $(BUILD)/6_final.gds FORCE
 $(BUILD)/5_1_tree.odb: $(HASHES)/tree.sha
 	$(call run,5_1_tree,$(OPENROAD) flow/clock_tree.tcl)
 
+$(BUILD)/5_2_scan.odb: $(HASHES)/order.sha
+	$(call run,5_2_scan,$(OPENROAD) flow/scan_order.tcl)
+
 $(BUILD)/5_cts.odb: $(HASHES)/cts.sha
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -69,8 +75,9 @@ $(BUILD)/6_1_grt.odb: $(HASHES)/grt.sha
 $(BUILD)/6_route.odb: $(HASHES)/route.sha
 	$(call run,6_route,$(OPENROAD) flow/route.tcl)
 
-# Timing repair on extracted wires, routed again where cells changed. The
-# final stage does not take it yet, because its detailed route is not sound.
+$(BUILD)/6_route.spef: $(BUILD)/6_route.odb
+
+# Timing repair on extracted wires, routed again where cells changed
 $(BUILD)/6_eco.odb: $(HASHES)/eco.sha
 	$(call run,6_eco,$(OPENROAD) flow/eco.tcl)
 

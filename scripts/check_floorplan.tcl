@@ -64,6 +64,7 @@ set used 0.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     dict set macro_boxes [$inst getName] [box_of $inst]
@@ -284,6 +285,118 @@ for {set group 0} {$group < 4} {incr group} {
   lappend centres [format "%d at (%.0f, %.0f)" $group $x $y]
 }
 judge placement/release_groups [expr {![llength $group_faults]}] "centres [join $centres {, }]; faults: $group_faults"
+
+# ------------------------------------------------------------------------------
+# Selector headroom
+# ------------------------------------------------------------------------------
+
+# The order path is the combinational fan-in of visit_order_reg inside the
+# selector, traced back to registers. Repair buffers between its cells carry
+# no hierarchical name, so the search runs through them without counting them.
+set headroom_limit 0.75
+set headroom_reach 5.4
+set windows {}
+for {set group 0} {$group < 4} {incr group} {
+  set prefix "g_group\\\[$group\\\].u_release_group.u_selector."
+  set flop [$block findInst "${prefix}visit_order_reg"]
+  if {$flop eq "NULL"} {
+    judge headroom/group$group 0 "no ${prefix}visit_order_reg"
+    continue
+  }
+  set path [list $flop]
+  set nets [list [[$flop findITerm D] getNet]]
+  set visited {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    if {[string first $prefix [$inst getName]] == 0} {
+      lappend path $inst
+    } elseif {![string match BUF* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  lassign [box_of $flop] x0 y0 x1 y1
+  foreach inst $path {
+    lassign [box_of $inst] u0 v0 u1 v1
+    set x0 [expr {min($x0, $u0)}]
+    set y0 [expr {min($y0, $v0)}]
+    set x1 [expr {max($x1, $u1)}]
+    set y1 [expr {max($y1, $v1)}]
+  }
+  dict set windows $group box [list [expr {$x0 - $headroom_reach}] [expr {$y0 - $headroom_reach}] \
+                                    [expr {$x1 + $headroom_reach}] [expr {$y1 + $headroom_reach}]]
+  dict set windows $group cells [llength $path]
+  dict set windows $group sites 0.0
+  dict set windows $group used 0.0
+}
+
+proc overlap {low high other_low other_high} {
+  return [expr {max(0.0, min($high, $other_high) - max($low, $other_low))}]
+}
+
+# Free sites are the rows inside the window less the macro halos, which the
+# rows around a macro may or may not already leave out.
+foreach row [$block getRows] {
+  lassign [box_of $row] r0 s0 r1 s1
+  dict for {group window} $windows {
+    lassign [dict get $window box] w0 z0 w1 z1
+    set height [overlap $s0 $s1 $z0 $z1]
+    set left [expr {max($r0, $w0)}]
+    set right [expr {min($r1, $w1)}]
+    if {$height <= 0 || $right <= $left} continue
+    set blocked {}
+    dict for {name box} $macro_boxes {
+      lassign $box m0 n0 m1 n1
+      if {[overlap $s0 $s1 [expr {$n0 - $macro_halo}] [expr {$n1 + $macro_halo}]] > 0} {
+        lappend blocked [list [expr {max($left, $m0 - $macro_halo)}] [expr {min($right, $m1 + $macro_halo)}]]
+      }
+    }
+    set length [expr {$right - $left}]
+    set reached $left
+    foreach span [lsort -real -index 0 $blocked] {
+      lassign $span b0 b1
+      set b0 [expr {max($b0, $reached)}]
+      if {$b1 > $b0} {
+        set length [expr {$length - ($b1 - $b0)}]
+        set reached $b1
+      }
+    }
+    dict set windows $group sites [expr {[dict get $windows $group sites] + $length * $height}]
+  }
+}
+
+# Taps count as used area, fill cells do not
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  lassign [box_of $inst] u0 v0 u1 v1
+  dict for {group window} $windows {
+    lassign [dict get $window box] w0 z0 w1 z1
+    set area [expr {[overlap $u0 $u1 $w0 $w1] * [overlap $v0 $v1 $z0 $z1]}]
+    if {$area > 0} {
+      dict set windows $group used [expr {[dict get $windows $group used] + $area}]
+    }
+  }
+}
+
+dict for {group window} $windows {
+  set sites [dict get $window sites]
+  set share [expr {$sites > 0 ? [dict get $window used] / $sites : 1.0}]
+  judge headroom/group$group [expr {$share <= $headroom_limit}] \
+    [format "%.1f%% of %.0f um2 within %.1f um of %d order path cells, limit %.0f%%" \
+       [expr {100 * $share}] $sites $headroom_reach [dict get $window cells] [expr {100 * $headroom_limit}]]
+}
 
 # ------------------------------------------------------------------------------
 # Power grid
