@@ -7,7 +7,8 @@ SHELL      := /bin/bash
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 export TMPDIR := /tmp
-BUILD      := build/flow
+BUILD      ?= build/flow
+export FLOW_BUILD := $(BUILD)
 LOGS       := $(BUILD)/logs
 HASHES     := $(BUILD)/hashes
 YOSYS      ?= yosys
@@ -111,3 +112,4 @@ include mk/route.mk
 include mk/checks.mk
 include tests/loop/loop.mk
 include tests/scan/scan.mk
+include mk/eco.mk

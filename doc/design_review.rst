@@ -322,3 +322,127 @@ SRAM read budget, the refill landing before the next visit, the release
 latency of 8 cycles with the head in place, the port budgets (587 to 712 ps
 from a register) and the pin counts (119 on the west edge and 148 on the east
 edge).
+
+6 Review of the class-7 override plan
+=====================================
+
+The plan of the functional ECO (specification section 9 and interface
+specification section 10) was reviewed in the same way, against the release
+selector, the release group, the enqueue stage, the reference model and the
+testbench. No failing case was found in the decision logic itself. The order
+bit, the cycle in which the class flags are read, refill, clamp, turn rule,
+output buffer and reset all give the outcomes that the specification states.
+The findings concern stated outcomes and the directed cases of
+``+test=class7``, and they are listed below. That run and the faulty RTL
+copies belong to the ECO revision and have not been run yet.
+
+.. list-table:: Findings on the class-7 override plan
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A copy of the ECO RTL that decodes the class from bit 32 alone passes
+       the case meant to catch it. The case paired priority 6 (3'b110) with
+       priority 5 (3'b101), both of which have bit 32 set, so the copy flags
+       both heads and the time decides as expected. Only the case with the
+       other head at priority *p* mod 7 catches that copy, on ports whose
+       other head has priority 4, 5 or 6.
+     - medium
+     - The case pairs priorities 3, 5 and 6, each with the later time,
+       against a priority 0 head with the earlier time, so any decode from a
+       proper subset of bits 32 to 30 fails. Both cases are named as the
+       ones that catch the bit-32 copy.
+     - ``+test=class7`` cases C1 and C2. The bit-32 copy must fail them.
+   * - E2
+     - A class-7 frame is accepted in cycle *a* into an empty queue while
+       the other queue holds an eligible priority 2 head K. A ring SHAPER
+       write takes issue slot *a* + 1, so the frame issues in *a* + 2 and
+       competes from *a* + 10. Correct RTL selects K at a visit in *a* + 9,
+       while the stated outcome said that the class-7 head competes from
+       *a* + 9. A missing write credit, a forced scrub or descriptors
+       waiting in the FIFO have the same effect.
+     - medium
+     - The outcome is stated from the issue cycle *i*, which is *a* + 1
+       unless the issue stage holds the descriptor back. The head is written
+       in *i* + 7 and competes from the visit in *i* + 8 (specification
+       section 9.4, interface specification section 10.2).
+     - ``+test=class7`` case C19, a C12 variant whose ring write takes issue
+       slot *a* + 1. K must leave at *a* + 9 and the class-7 frame at
+       *a* + 13.
+   * - E3
+     - The model rule read "when both queues may present an eligible head
+       and exactly one of them is class 7, only that head is a choice". A
+       class-7 frame whose head write may be held by a configuration access
+       has the status MAYBE, and the other head K is PRESENT. Read
+       literally, the model offers only the class-7 frame and fails correct
+       RTL, which moves K when the access took the issue slot.
+     - medium
+     - The rule applies inside each combination of present heads that the
+       model tries. A combination in which the class-7 head is absent keeps
+       the other head (plan of the ECO, section 4).
+     - ``+test=class7`` case C19, run with the patched model on the ECO RTL,
+       must pass.
+   * - E4
+     - Rounding was not pinned. Two class-7 heads with times *T* + 1 and
+       *T* + 2 round alike only when *T* + 1 is odd. With 1000 in queue 1
+       and 1001 in queue 0 they round to 1000 and 1002, so correct RTL
+       releases queue 1 first and fails the case, and with the even time in
+       queue 0 the tie is never tested. A refilled head with time 1001 and
+       ``time_now`` at 1001 in the cycle that its comparisons use is not yet
+       eligible, against the stated outcome.
+     - medium
+     - The tie case uses 2\ *k* + 2 in queue 0 and 2\ *k* + 1 in queue 1,
+       which round alike with the raw-earlier time in queue 1. The refill
+       cases use an even time reached in *t* + 2, and an odd time
+       2\ *k* + 1 with ``time_now`` at 2\ *k* + 1 in *t* + 2 and 2\ *k* + 2
+       in *t* + 3.
+     - ``+test=class7`` cases C6, C9 and C10. A copy that gives ties to
+       queue 1 must fail C6, and a copy that rounds the stored time down
+       must fail C4 and C10.
+   * - E5
+     - The cases meant to fail on the base RTL left the relative times
+       open. With the priority 1 head K later than both class-7 frames, the
+       base RTL also releases them first. A queue 0 backlog later than the
+       class-7 frame lets the base RTL select that frame at the same visit.
+     - medium
+     - K's rounded time is before both class-7 frames, and every queue 0
+       head in the direct-write case is before the class-7 frame.
+     - ``+test=class7`` cases C8 and C12, which the patched testbench must
+       fail on the base RTL at the first class-7 release.
+   * - E6
+     - A class-7 frame is written straight into its head in cycle *a* + 8,
+       which is the visit of its port, and the other queue holds an eligible
+       head K. The comparisons of cycle *a* + 7 do not see the new head, so
+       that visit selects K. The rule that a head of another class moves
+       only at a visit without an eligible class-7 head contradicted this,
+       because the class-7 head was in its register and eligible.
+     - medium
+     - A class-7 head counts from the visit at which the comparisons first
+       see it, *i* + 8 after a direct write and *t* + 4 after a refill
+       (specification section 9.1, interface specification section 10.1).
+     - ``+test=class7`` case C12 at the phase whose visit falls in *a* + 8.
+       K must be selected at *a* + 8 and the class-7 frame at *a* + 12.
+   * - E7
+     - Specification section 6.2 placed the ECO on the visit-cycle path,
+       while section 9.3 places it in the comparison cycle, in the order
+       register. The ECO plan also called the eligibility flags (+486.8 ps)
+       the selector's tightest path, while its own table gave +336.1 ps for
+       a path that starts in the selector.
+     - minor
+     - Section 6.2 says that the visit cycle is kept short for timing and
+       refers to section 9.3. The +486.8 ps figure is the tightest endpoint
+       in the selector, and +336.1 ps (to the scrub address of ring 3) is
+       the tightest path from it (section 9.5).
+     - None, text only.
+   * - E8
+     - The ECO plan said that three runs check an order across the queues
+       of one port and listed two. The bench holds three such checks (the
+       wrap order, ``clamp_edges`` and the scrub order) in two runs.
+     - minor
+     - The plan says three checks in two runs.
+     - None, text only.

@@ -210,6 +210,10 @@ starts at port 0. Every port with an eligible
 head therefore gets an entry among any four consecutive moves of its group,
 also when egress frees entries at a fixed phase of the visit order.
 
+In the ECO revision ``torne_ats-eco`` an eligible class-7 head is selected
+ahead of the other eligible heads of its port (section 10). The base revision
+``torne_ats`` has no such rule.
+
 A head whose rounded eligibility time is more than 2^30 ns before the time at
 its visit is clamped to that time minus 2^30 ns, and so are ring entries in
 idle ring cycles. This keeps frames that egress holds back for seconds
@@ -372,7 +376,8 @@ ring reset began may still take effect.
 8 Requests that meet
 ====================
 
-The outcomes below hold where two requests meet on one address or resource.
+The outcomes below hold where two requests meet on one address or resource. The
+ECO revision adds the cases of section 10.2.
 
 .. table:: Meeting requests
 
@@ -406,3 +411,85 @@ The outcomes below hold where two requests meet on one address or resource.
 both are 1 and both clocks run at 10 ns. ``scan_mode`` selects the reset pins
 directly in place of the synchronizer outputs. There are 16 scan chains, 15 on
 ``clk`` and one on ``ring_clk``, from ``scan_in[n]`` to ``scan_out[n]``.
+
+10 Class-7 override (ECO revision)
+==================================
+
+.. The rules of this section belong to the ECO revision torne_ats-eco only.
+
+The rules of this section hold only for the ECO revision, whose sign-off name
+is ``torne_ats-eco``. The base revision ``torne_ats`` selects by section 4.2
+alone. Ports, words, registers and every other rule of this document are the
+same in both revisions.
+
+10.1 Selection
+--------------
+
+A class-7 frame is one whose descriptor carried 7 in its priority field
+(``desc_data[16:14]``, and bits [32:30] of its release word). At a visit of a
+port, an eligible class-7 head is selected ahead of every eligible head of
+another class, whatever their eligibility times. Among eligible class-7 heads
+the rule of section 4.2 applies, so the earliest rounded eligibility time is
+selected and the lowest queue number wins a tie. Without an eligible class-7
+head a visit selects as in section 4.2.
+
+Eligibility, the move into the output buffer, the turn rule and the release
+handshake are those of sections 4.2 and 4.3. A class-7 frame is therefore
+never released before its eligibility time, and it never leaves before a frame
+that joined its queue ahead of it. The override acts only between the queues
+of one port. It never gives a port a turn, and it never moves a frame ahead of
+one already in the output buffer. A head of another class is moved only at a
+visit of its port at which no class-7 head of that port is eligible and visible
+to the comparisons of that visit. A class-7 head written straight into an
+empty queue is visible from the visit in cycle *i* + 8 (section 10.2), and one
+loaded by a refill after visit *t* from visit *t* + 4.
+
+10.2 Requests that meet
+-----------------------
+
+The outcomes below hold in the ECO revision where a class-7 head meets another
+request on one port or on the output buffer of its group. The visit is in
+cycle *t*, and its comparisons use the time that was on ``time_now`` in cycle
+*t* - 2. A descriptor accepted in cycle *a* is taken by the issue stage in
+cycle *i*, which is *a* + 1 unless the issue stage holds it back (section 5)
+or descriptors accepted before it still wait in the FIFO. Every case of
+section 8 holds as well.
+
+.. table:: Meeting requests of the class-7 override
+
+   ================================================ ==========================================================
+   Case                                             Outcome
+   ================================================ ==========================================================
+   eligible class-7 head and eligible head of       the class-7 head is selected, whatever the two eligibility
+   another class on one port                        times; the other head is selected at a later visit
+   class-7 head not yet eligible and eligible head  the other head is selected; the class-7 head is selected
+   of another class                                 from the first visit at which it is eligible
+   two eligible class-7 heads on one port           the earlier rounded eligibility time is selected, the
+                                                    lower queue on a tie
+   two class-7 heads, one of them eligible          the eligible one is selected
+   class-7 entry behind a head moved after visit    the entry is a head from visit *t* + 4; there it is
+   *t* (refill pending), eligible head in the       selected if it is eligible at that visit, and the other
+   port's other queue                               queue's head is selected otherwise
+   class-7 frame accepted in cycle *a* into an      the other queue's head is selected at visits up to *i* + 7;
+   empty queue, eligible head in the other queue    the class-7 head competes from the visit in *i* + 8 on
+                                                    (*a* + 9 when nothing holds the descriptor back)
+   head becomes eligible after the comparisons of   the decision of visit *t* stands and is moved if the
+   visit *t*                                        buffer and the turn allow it; the new head competes from
+                                                    visit *t* + 4
+   class-7 head selected and no room in the output  nothing moves and the port waits; the port is decided
+   buffer after the transfer of cycle *t* + 1       again at its next visit, where the class-7 head wins
+                                                    again while it is eligible; frames in the buffer keep
+                                                    their order
+   class-7 head selected while the turn belongs to  the other port moves first; the class-7 frame moves in
+   another waiting port                             its own port's turn, within four moves of the group
+   class-7 heads selected on two ports of a group   the moves follow the turn rule of section 4.2, as for
+                                                    any two ports
+   class-7 head and a head of the other queue more  the class-7 head is selected, and the clamp of section
+   than 2^30 ns old                                 4.2 still acts on the old head
+   class-7 frame behind a frame of another class    the queue keeps its order; the class-7 frame competes
+   in one queue                                     only once it is the head
+   core reset with class-7 heads held               the heads are discarded without release or pointer
+                                                    return; no ``relg_valid`` is asserted until a frame
+                                                    accepted after the reset has been moved, also with
+                                                    ``relg_ready`` high from the first cycle after the reset
+   ================================================ ==========================================================

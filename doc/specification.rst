@@ -611,8 +611,9 @@ each head, whether it is eligible and whether it is 2^30 ns or more old
 queues per port there is one pair. The results are registered, and the visit
 cycle only combines them. The earliest eligible head wins, and the lower queue
 number wins a tie. The decision is registered at the end of the visit cycle.
-Keeping the visit cycle this short leaves slack on the path on which the
-functional ECO of section 9 will be made.
+The visit cycle is kept this short to give it timing slack. In the ECO
+revision ``torne_ats-eco`` an eligible class-7 head precedes the others in this
+order (section 9.1), and that logic sits in the comparison cycle (section 9.3).
 
 6.3 Output buffer and refill
 ----------------------------
@@ -824,6 +825,149 @@ clock tree and scan chains stay frozen. Up to 200 cells may be added or resized
 and up to 500 moved. The ECO is a script on the routed base and is proved
 equivalent to the changed RTL.
 
+.. Sections 9.1 to 9.5 describe the ECO revision torne_ats-eco only.
+
+9.1 Class-7 override
+--------------------
+
+The override belongs to the ECO revision, whose sign-off name is
+``torne_ats-eco``. The base revision ``torne_ats`` does not have it and
+selects by the minimum search of section 6.2 alone.
+
+A class-7 head is one whose priority field (ring entry bits 32 to 30, section
+5.5) is 7. The field is the descriptor's priority, taken as the traffic class
+without a mapping. At a visit, an eligible class-7 head is selected ahead of
+every eligible head of another class on the visited port, whatever their
+eligibility times. Among eligible class-7 heads the minimum search decides as
+before, so the earliest rounded eligibility time wins and the lower queue
+number wins a tie. A visit without an eligible class-7 head selects as in the
+base revision.
+
+Eligibility is not changed, so a class-7 head is never released early. The
+override acts only on heads, so frames of one queue still leave in the order in
+which they joined it. It is strict. A head of another class moves only at a
+visit at which no class-7 head of its port is eligible and counted by the
+comparisons for that visit, and the shapers of the class-7 streams bound how
+long that can last. A class-7 head is counted from the visit in cycle *i* + 8
+after a direct write and from visit *t* + 4 after a refill that follows visit
+*t* (section 9.4).
+
+9.2 Priority in the head registers
+----------------------------------
+
+The priority travels with the frame from the descriptor to the release word.
+The parameter stage carries it beside the multipliers, admission puts it into
+the ring entry, and each head register holds it in its frame field, which a
+refill or a direct write loads together with the pointer and the length. The
+reset loads 0, because the frame sources are ANDed with selects that are low
+in reset. The base revision's selector sees only the head valid flags and the
+head eligibility times.
+
+The smallest change gives the selector one more input per head, the AND of the
+three priority flops of that head, formed in ``ats_release_group``. It adds
+eight AND3 cells per group and no flop, clock gate, ring word or macro, so the
+scan chains stay as they are. A class-7 flag of its own in each head, loaded
+with the frame, would take 32 new flops with clock-gate enables and would
+change the scan chains, which the ECO must leave frozen.
+
+9.3 Decision logic
+------------------
+
+The class-7 flags of the port to be visited are selected in cycle *t* - 1 by
+the same one-hot port select as the head times. The order bit of each pair of
+queues then ranks class before time, as listed below.
+
+.. table:: Order bit of queues i < j in the ECO revision
+
+   ============ ============ ====================================================
+   Class-7 i    Class-7 j    Queue i is first when
+   ============ ============ ====================================================
+   1            0            always
+   0            1            never
+   equal        equal        its rounded eligibility time is at or before j's
+                             (section 6.2)
+   ============ ============ ====================================================
+
+The visit cycle is not changed. Its minimum search combines the registered
+eligibility and order bits as before, and an order bit counts only between two
+eligible heads, so a class-7 head that is not eligible changes nothing. The
+class and the time of a head come from the same registers in the same cycle,
+so the two are always judged together. Ranking by class and then by time keeps
+the order transitive for any number of queues per port.
+
+The comparison cycle was chosen over the visit cycle because there the flags
+join the time comparisons without a new register. In the visit cycle they
+would have to be registered, which adds flops, or be read from the heads one
+cycle after the times were compared.
+
+9.4 Turn rule, output buffer and refill
+---------------------------------------
+
+The override changes which queue of the visited port is decided, never which
+port may move. The waiting flags, the turn and the grant of section 6.3 act on
+a class-7 decision as on any other. A class-7 decision that is not moved,
+because the output buffer has no room or the turn belongs to another port,
+makes its port wait, and the port is decided again at its next visit. Frames
+already in the output buffer keep their order.
+
+A refill is not changed. A class-7 entry behind a head moved after visit *t*
+is in its head from cycle *t* + 3 and competes from visit *t* + 4, where it is
+eligible if its rounded time is at or before ``time_now`` of cycle *t* + 2.
+Until then the pending refill keeps its queue out of the decision, as in the
+base revision. The clamp of section 6.4 rewrites only the time, so it never
+changes a head's class.
+
+A class-7 frame written straight into an empty head competes from the visit in
+cycle *i* + 8, where *i* is the cycle in which the issue stage takes its
+descriptor. For a descriptor accepted in cycle *a* that is *a* + 1, and the
+first such visit is *a* + 9, unless the issue stage holds the descriptor back
+(no ring write credit, a configuration access or a forced scrub in the slot)
+or descriptors accepted before it still wait in the FIFO. The head is in its
+register from cycle *i* + 7, but the comparisons for a visit in *i* + 7 were
+made in *i* + 6 without it, so that visit selects the other queue's eligible
+head.
+
+A core reset clears the head valid flags, the frame fields and the order
+registers, so no class-7 head held before the reset is released after it.
+
+9.5 Cost and timing
+-------------------
+
+Each selector takes the cells below. The figures are estimated from the
+logic, before the ECO is placed.
+
+.. table:: Cells added per release group
+
+   ================================================ =====
+   Logic                                            Cells
+   ================================================ =====
+   class-7 flag of each head (AND3)                 8
+   flags of the next port, one-hot AND-OR           6
+   order bit, class before time                     2
+   total                                            16
+   ================================================ =====
+
+The four groups add about 64 cells, with room for buffers and resized drivers
+within the 200 that the ECO may change. The flags reach the order bit's
+two-input select long before the sign bit of the 31-bit subtraction, so the
+comparison path to the order register gains one cell, about 20 ps at the slow
+corner. The slack of the selector's paths in the routed base at SS, with the
+final extracted parasitics, is listed below.
+
+.. table:: Selector slack in the routed base at SS
+
+   ============================================== ================
+   Endpoints                                      Worst slack
+   ============================================== ================
+   eligible and old flags (``visit_eligible``,    +486.8 ps
+   ``visit_stale``), tightest endpoints in the
+   selector
+   order register (``visit_order``), changed      above +521.2 ps
+   paths that start in the selector, the          +336.1 ps
+   tightest ending at the scrub address of
+   ring 3, not changed
+   ============================================== ================
+
 10 Floorplan
 ============
 
@@ -892,8 +1036,44 @@ groups 0 and 3 beside the east corners and groups 1 and 2 level with their
 ring memories, and the floorplan check holds each group's centre east of its
 ring pair. Global placement pads the cells of each selector's decision logic,
 so that the placement leaves headroom for the functional ECO of section 9
-within reach of those cells. The headroom left after detailed placement has
-not been measured.
+within reach of those cells.
+
+The ECO changes the next-state logic of ``visit_order_reg`` (section 9.3), so
+the headroom is measured around that register and its combinational fan-in
+inside the selector, traced back to registers. In each group these are 248
+cells of 34.0 um2. The window is their bounding box grown by 5.4 um (20 rows)
+on every side. An ECO cell legalized that far from the logic it joins adds at
+most about 11 um of wire, or 1.9 fF with the flow's signal wire model, on a
+path with more than 500 ps of slack (section 9.5). The local utilization is the
+standard-cell area in the window, taps included and fill cells excluded, over
+the area of its rows outside the macro halos.
+
+The limit follows from the ECO's budget. Shared among the four selectors, the
+200 added or resized cells and the 500 moves give each selector 50 cells and
+125 moves, so the legalizer may shift two neighbours for every ECO cell. Each
+ECO cell is taken as 9 sites wide, the width of AO22x1 and XOR2xp5, the widest
+cells planned. At a utilization *U* and a mean cell width of *w* sites, the
+mean free run beside a cell is *w* (1 - *U*) / *U* sites. A cell that shifts
+two neighbours pools three such runs, which must reach 9 sites. The order path
+cells average 9.4 sites, so *U* must not exceed 9.4 / (9.4 + 3), or 76%, and
+the floorplan check holds every window to 75%.
+
+The windows measured on the database after detailed placement
+(``4_place.odb``) and on the final routed database with its fill cells
+(``6_final.odb``) are listed below. The routed figures include the clock tree
+and the hold buffers. Every window is below the limit, and the fullest, group 2
+after routing, is 12 points under it.
+
+.. table:: Local utilization around the order path
+
+   ===== ========================= =========================
+   Group Placed                    Routed
+   ===== ========================= =========================
+   0     48.5% of 1,050 um2        56.7% of 1,052 um2
+   1     53.5% of 1,196 um2        60.8% of 1,206 um2
+   2     54.4% of 1,003 um2        62.7% of 1,006 um2
+   3     47.3% of 1,062 um2        54.1% of 1,058 um2
+   ===== ========================= =========================
 
 11 Power grid
 =============
@@ -901,12 +1081,14 @@ not been measured.
 Signals route on M1 to M7. The grid has the following layers:
 
 * M1 and M2 rails along the cell rows.
-* M5 and M6 straps.
-* Sparse M7 straps, which carry the stack between M6 and M8.
-* M8 and M9 straps, which are also the block's supply pins.
+* M5 and M6 straps at a 5.4 um pitch.
+* M7 straps at a 10.8 um pitch, which carry the stack between M6 and M8.
+* M8 and M9 straps at a 21.6 um pitch, which are also the block's supply pins.
 
-The macros' supply pins are M4 stripes across each macro and are connected to
-the straps above them. Each SRAM is counted at 3 mW, and the static drop limit
+The macros' supply pins are M4 stripes across each macro. Over every macro the
+grid adds M5 straps at a 2.16 um pitch, joined to the M4 stripes below and to
+the M6 straps above, because the core M5 straps cross a register file only
+once or twice. Each SRAM is counted at 3 mW, and the static drop limit
 is 3% on each rail. The drop is judged at the typical corner, so the budget is
 21 mV on each of the supply and ground rails. The block is one flat level, so
 the whole budget belongs to the block's grid, from the M9 pins down to the
@@ -925,9 +1107,14 @@ are estimates.
 The ``clk`` tree enters on the west edge and feeds the core registers. The
 ``ring_clk`` tree enters at the south-west corner and feeds the ring node and
 the ring side of the handshake. The SRAM clock pins are connected to the
-register tree after clock tree synthesis, not to a macro tree of their own.
-Each macro's clock then arrives with the latency of the registers around it,
-which drive its inputs and capture its read data.
+register tree after clock tree synthesis and branch balancing, not to a macro
+tree of their own. Each SRAM has its own clock buffer, which hangs two levels
+above the nearest register leaf and so sits beside that leaf's parent buffer.
+The SRAM clock therefore arrives up to one buffer stage ahead of the registers
+around it, which drive its inputs and capture its read data. The offset is
+given to the SRAM's 50 ps input hold time. It is paid for out of the setup
+slack of the SRAM inputs, and the read paths gain it. At the slow corner the
+offsets lie between 4 and 42 ps.
 
 The registers below are clock gated by ICG wrappers (``ats_clock_gate``), 114
 gates in all. The test enable of each gate is ``scan_en``, so gated clocks run
@@ -950,8 +1137,13 @@ during shift, and the synchronized reset is ORed into the functional enable
 13 Scan
 =======
 
-The design uses full scan with 16 chains, stitched by location after the flops
-are replaced by scan flops. No chain mixes clocks. Fifteen chains are on
+The design uses full scan with 16 chains. The chains are first stitched by
+location after the flops are replaced by scan flops, and are rebuilt along the
+clock tree once it stands. Flops on one clock leaf share their whole clock
+path but the last wire, so a shift between them meets hold without buffers.
+Each chain therefore takes whole leaves, cut into vertical strips of equal
+flop count, and runs from its latest leaf to its earliest in bands of 5 ps of
+fast-corner arrival. No chain mixes clocks. Fifteen chains are on
 ``clk`` and one is on ``ring_clk``, and no chain ends on a synchronizer's first
 stage. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The RTL leaves
 ``scan_in`` unused and ties ``scan_out`` to 0, and the chains are built in the
