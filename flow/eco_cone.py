@@ -3,16 +3,6 @@
 # Functional patch from the changed registers' cones
 # ==============================================================================
 
-"""Plans a functional ECO on a routed database.
-
-Registers whose next state differs between the base and the patched
-synthesized netlists are found by simulating both with the same random
-register states and inputs. Each such register's fan-in cone is then copied
-from the patched netlist, and the copy stops at every net whose function
-already exists in the database, which is joined instead. Gates that drive
-nothing afterwards are listed for removal.
-"""
-
 import argparse
 import hashlib
 import math
@@ -21,6 +11,8 @@ import re
 import sys
 from collections import defaultdict
 
+# Nets are compared by their values over random states of the registers,
+# macro outputs and inputs, drawn alike in every netlist for the same name.
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 
@@ -51,7 +43,6 @@ class Cell:
 def compile_function(text, inputs):
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     expression = re.sub(r"\b1\b", "MASK", expression)
-    expression = re.sub(r"\b0\b", "0", expression)
     names = ", ".join(f"p_{pin}" for pin in inputs)
     body = re.sub(r"\b([A-Za-z_]\w*)\b",
                   lambda m: m.group(1) if m.group(1) == "MASK" else f"p_{m.group(1)}",
@@ -373,20 +364,17 @@ def skewed(signature):
 
 
 class Planner:
-    def __init__(self, patched, database, target_location):
+    def __init__(self, patched, database):
         self.patched = patched
         self.database = database
-        self.target = target_location
+        self.target = (0, 0)
         self.by_signature = defaultdict(list)
-        block = database.netlist
-        for net in list(database.driver):
-            if net in block.port_nets:
-                continue
-            self.by_signature[database.value(net)].append(net)
+        for net in database.driver:
+            if net not in database.netlist.port_nets:
+                self.by_signature[database.value(net)].append(net)
         self.cost = {}
         self.cells = []
         self.nets = {}
-        self.joined = set()
 
     def nearest(self, candidates):
         def distance(net):
@@ -440,13 +428,10 @@ class Planner:
         how = self.cost[net][1]
         signature = self.patched.value(net)
         if how == "join":
-            found = self.match(signature)
-            self.joined.add(found)
-            self.nets[net] = ("old", found)
+            self.nets[net] = ("old", self.match(signature))
             return self.nets[net]
         if how == "invert":
             source = self.match(~signature & MASK)
-            self.joined.add(source)
             output = ("new", f"{scope}.eco_net_{len(self.cells)}")
             master = "INVx1_ASAP7_75t_L"
             self.cells.append((f"{scope}.eco_{len(self.cells)}", master,
@@ -473,7 +458,7 @@ class Planner:
         return self.nets[net]
 
 
-def sweep(database, reconnected, joined, added_loads):
+def sweep(database, reconnected, added_loads):
     """Database gates that drive nothing once the registers are reconnected."""
     block = database.netlist
     loads = {net: len(items) for net, items in database.loads.items()}
@@ -549,63 +534,55 @@ def main():
         extra = sorted(set(block_changed) ^ set(changed))
         sys.exit(f"eco_cone: the database and the base netlist disagree at {extra[:10]}")
 
-    # Cone copies, one register at a time
-    lines = []
-    added_loads = defaultdict(int)
+    # Cone copies
+    planner = Planner(patched, database)
+    registers = []
     reconnected = []
-    all_cells = []
+    added_loads = defaultdict(int)
     for point in changed:
         register, pin = point.rsplit("/", 1)
         if register not in database.netlist.instances:
             sys.exit(f"eco_cone: {point} is not a register pin of the database")
-        planner = Planner(patched, database, database.netlist.locations[register])
-        planner.cells = all_cells
-        net = patched.netlist.instances[register][1][pin]
-        first = len(all_cells)
-        kind, source = planner.build(net, register.rsplit(".", 1)[0])
-        old = database.netlist.instances[register][1][pin]
-        reconnected.append(old)
+        planner.target = database.netlist.locations[register]
+        first = len(planner.cells)
+        kind, net = planner.build(patched.netlist.instances[register][1][pin],
+                                  register.rsplit(".", 1)[0])
+        reconnected.append(database.netlist.instances[register][1][pin])
         if kind == "old":
-            added_loads[source] += 1
-        lines.append(["register", database.netlist.raw[register], pin,
-                      kind, database.netlist.raw.get(source, database_name(source))
-                      if kind == "old" else database_name(source)])
-        print(f"{register}/{pin}: {len(all_cells) - first} cells")
+            added_loads[net] += 1
+            net = database.netlist.raw[net]
+        else:
+            net = database_name(net)
+        registers.append(["register", database.netlist.raw[register], pin, kind, net])
+        print(f"{point}: {len(planner.cells) - first} cells")
 
-    for name, master, connections, origin in all_cells:
-        lines.insert(0, ["cell", database_name(name), master, origin])
-    body = []
-    for name, master, connections, origin in all_cells:
+    cells_lines = []
+    pins_lines = []
+    for name, master, connections, origin in planner.cells:
+        cells_lines.append(["cell", database_name(name), master, origin])
         for pin, (kind, net) in connections.items():
             if kind == "old":
-                body.append(["pin", database_name(name), pin, "old", database.netlist.raw[net]])
-                if pin not in cells[master].outputs:
-                    added_loads[net] += 1
+                pins_lines.append(["pin", database_name(name), pin, "old", database.netlist.raw[net]])
+                added_loads[net] += 1
             else:
-                body.append(["pin", database_name(name), pin, "new", database_name(net)])
+                pins_lines.append(["pin", database_name(name), pin, "new", database_name(net)])
 
-    removed = sweep(database, reconnected, None, added_loads)
-    for name in removed:
-        body.append(["remove", database.netlist.raw[name], database.netlist.instances[name][0]])
+    # Dead gates
+    removed = sweep(database, reconnected, added_loads)
+    remove_lines = [["remove", database.netlist.raw[name], database.netlist.instances[name][0]]
+                    for name in removed]
 
-    print(f"Cells to add: {len(all_cells)}")
+    print(f"Cells to add: {len(planner.cells)}")
     print(f"Cells to remove: {len(removed)}")
-    for name, master, connections, origin in all_cells:
+    for name, master, connections, origin in planner.cells:
         print(f"  + {name} {master} (from {origin})")
     for name in removed:
         print(f"  - {name} {database.netlist.instances[name][0]}")
 
-    def tcl(items):
-        return " ".join("{" + item + "}" for item in items)
-
+    # Registers move to their new cones before the old gates go.
     with open(arguments.patch, "w") as handle:
-        # Registers move to their new cones before the old gates go.
-        order = [l for l in lines if l[0] == "cell"] + \
-            [l for l in body if l[0] == "pin"] + \
-            [l for l in lines if l[0] == "register"] + \
-            [l for l in body if l[0] == "remove"]
-        for items in order:
-            handle.write(tcl(items) + "\n")
+        for items in cells_lines + pins_lines + registers + remove_lines:
+            handle.write(" ".join("{" + item + "}" for item in items) + "\n")
 
 
 if __name__ == "__main__":

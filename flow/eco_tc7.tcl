@@ -110,6 +110,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 estimate_parasitics -global_routing
+report_scenes base_grt
 report_visit_order base_grt
 
 # Nets whose pins change are routed again.
@@ -288,7 +289,7 @@ estimate_parasitics -global_routing
 report_scenes eco_grt
 report_visit_order eco_grt
 
-# Detailed routing waits while another run holds the machine's memory.
+# Checkpoint at global route, where a run may stop (ECO_STOP_AFTER_GRT)
 if {[info exists ::env(ECO_STOP_AFTER_GRT)]} {
   write_db $build/6_eco_grt.odb
   write_verilog $build/6_eco_grt.v
