@@ -334,7 +334,10 @@ bit, the cycle in which the class flags are read, refill, clamp, turn rule,
 output buffer and reset all give the outcomes that the specification states.
 The findings concern stated outcomes and the directed cases of
 ``+test=class7``, and they are listed below. That run and the faulty RTL
-copies belong to the ECO revision and have not been run yet.
+copies belong to the ECO revision. On the ECO revision's bench the cases
+follow the fairness run (``+test=fairness +class7``). Every case passes on
+the ECO RTL, the cases that the plan names fail on the base RTL, and each of
+the five faulty copies fails the cases that the plan names.
 
 .. list-table:: Findings on the class-7 override plan
    :header-rows: 1

@@ -133,7 +133,7 @@ below.
 4 Reference model
 =================
 
-``tb/ats_model.sv`` changes in the patch ``eco/bench.patch``. In ``decide``
+``tb/ats_model.sv`` changes in the patch ``eco/tb.patch``. In ``decide``
 each candidate head gets a class-7 flag from its descriptor's priority. The
 rule is applied inside each combination of present heads that ``decide`` tries
 (``take_low`` and ``take_high``). In a combination in which both queues present
@@ -166,9 +166,10 @@ to 7.
 
 ``offer_frame`` gets an optional priority argument for the directed cases and
 a bench variable ``priority_span`` (8, or 7 in the sections above) for the
-random draw. A new run ``+test=class7`` holds the cases of section 5.1 and is
-added to the bench list of the ECO sign-off configuration beside the twelve
-base runs.
+random draw. The cases of section 5.1 form the run ``+test=class7``. The
+sign-off command takes at most twelve runs, so the ECO revision's bench list
+runs them as ``+test=fairness +class7``, in which the cases follow the
+fairness run's own checks after a reset of both clock domains.
 
 5.1 Directed cases
 ------------------

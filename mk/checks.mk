@@ -59,7 +59,7 @@ early: place
 # The testbench checks and placement run side by side, six and eight threads.
 ci:
 	$(MAKE) -j 2 function-checks place
-	$(MAKE) model-tests xcheck xcheck-selftest loop-test early scan-check
+	$(MAKE) model-tests xcheck xcheck-selftest loop-test early scan-check eco-function-checks
 	@echo "ci: every check passed"
 
 # ------------------------------------------------------------------------------
