@@ -1088,18 +1088,19 @@ Signals route on M1 to M7. The grid has the following layers:
 The macros' supply pins are M4 stripes across each macro. Over every macro the
 grid adds M5 straps at a 2.16 um pitch, joined to the M4 stripes below and to
 the M6 straps above, because the core M5 straps cross a register file only
-once or twice. Each SRAM is counted at 3 mW, and the static drop limit
-is 3% on each rail. The drop is judged at the typical corner, so the budget is
-21 mV on each of the supply and ground rails. The block is one flat level, so
-the whole budget belongs to the block's grid, from the M9 pins down to the
-rails.
+once or twice. The static drop limit is 3% on each rail. The drop is judged
+at the typical corner, so the budget is 21 mV on each of the supply and ground
+rails. The block is one flat level, so the whole budget belongs to the block's
+grid, from the M9 pins down to the rails.
 
-The 17 macros draw 51 mW, or 73 mA at 0.7 V, of which 39 mA is in the north row
-and 34 mA in the south row. With the macros alone, the effective resistance of
-the grid from the M9 pins to the loads must stay below 0.29 ohm (21 mV at 73
-mA). The current of the logic follows from the activity of the workload run and
-lowers that bound further. These figures rest on the assumed 3 mW per macro and
-are estimates.
+The drop analysis takes each instance's power over the workload run at the
+typical corner. It gives each fakeram_256x64 5.29 mW and each register file
+7.44 mW, 100.7 mW for the 17 macros against 18.1 mW for the logic, so a
+register file draws about 10.6 mA at 0.7 V. The budget of 3 mW per macro that
+the limits name lies well below that. The macro figures rest on the
+typical-only SRAM views and are estimates. The register files of the north row
+are reached by their own M5 straps, and the drop of the grid is given in the
+run record Static drop at the north macro row.
 
 12 Clock tree
 =============
