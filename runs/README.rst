@@ -33,6 +33,11 @@ that decided something are listed after the table.
    second global route       8670efd  global route   +123.5    0         +3.0      0                 -      -
    second detailed route     8670efd  route          +164.7    0         -7.7      0                 0      -
    second sign-off           8670efd  final          +164.7    0         -8.8      0                 0      9,223
+   third placement           cd006b5  placement      +128.9    0         -         -                 -      8,031
+   third clock tree          cd006b5  clock tree     +113.7    0         +2.3      -                 -      -
+   third global route        cd006b5  global route   +78.2     0         +8.0      0                 -      -
+   SRAM buffers 3 levels up  cd006b5+ global route   +71.5     0         +8.0      0                 -      -
+   third detailed route      1300811  route          +136.2    0         -11.3     0                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:
@@ -42,3 +47,7 @@ Records:
 - Shaper loop restructuring (``loop_restructuring.rst``)
 - First clock tree and global route (``clock_tree_and_global_route.rst``)
 - Second pass from synthesis to GDS, ECO trial and sign-off (``second_pass_to_gds.rst``)
+- Hold repair by endpoint class (``hold_repair_by_class.rst``)
+- Static drop at the north macro row (``power_grid_drop.rst``)
+- Incremental route of the ECO stage (``eco_route.rst``)
+- Third pass from the power grid to GDS (``third_pass_to_gds.rst``)

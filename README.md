@@ -16,11 +16,27 @@ drawn by `flow/layout_picture.py` of 42dec83), 223 um wide, with the signal
 metals M2 to M4. The macros have no layout of their own in the kit, so they
 are the black rectangles in the north and south rows.
 
-The design is not signed off. It is routed to a GDS with no DRC marker and a
-clean LVS, and the whole sign-off run on it passes 24 checks. It fails the IR
-drop limit by 0.45 points, the clock slew limit on 20 clock pins at TT and the
-port buffer rule on 16 ports, and it misses hold by up to 8.8 ps on scan input
-paths. Every open item is listed in `signoff/pending`.
+The design is not signed off. The last whole sign-off run (second pass,
+inputs of 8670efd) passed 24 checks and failed IR drop, clock slew, port
+buffers and hold. The third pass (commits cd006b5 to 1300811) changes the
+flow at each of those causes and is routed with no router violation, but its
+sign-off run has not been made at this commit, so the table still gives the
+second pass's sign-off figures beside the third pass's flow figures. Every
+open item is listed in `signoff/pending`.
+
+The third pass changes the flow as follows (run records in `runs/`):
+
+- Each SRAM clock pin has its own clock buffer, hung on the balanced tree two
+  levels above its nearest register leaf, so no leaf carries a macro.
+- The scan chains are rebuilt along the clock tree, leaf by leaf. Hold
+  endpoints before repair fell from 4,436 to 756 and hold buffers from 7,610
+  to 2,188.
+- Every signal port has a buffer at its pin.
+- The grid has M7 straps at 10.8 um and M5 straps at 2.16 um over the macros.
+  A proxy of the drop analysis read 2.13% on VDD where the old grid read
+  3.42%.
+- Global route repairs hold with an 8 ps margin, and the ECO stage repairs
+  the rest on the routed SPEF and routes the changed nets again.
 
 ## Targets and measured results
 
@@ -34,8 +50,8 @@ estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +164.7 ps func, +66.8 ps shift, TNS 0 (TT +297.9 ps, FF +353.7 ps); estimate, SRAM paths on typical views | 8670efd, second pass, `make signoff` |
-| Hold at every corner, 10 ps uncertainty | >= 0 | -8.8 ps at SS, -2.2 ps at TT, -5.1 ps at FF, 2 to 18 endpoints from `scan_in` ports | 8670efd, second pass, `make signoff` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | second pass: WNS +164.7 ps func, +66.8 ps shift, TNS 0 (TT +297.9 ps, FF +353.7 ps); third pass, routed SPEF in the flow: +136.2 ps func, +63.2 ps shift; estimates, SRAM paths on typical views | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/eco.tcl` |
+| Hold at every corner, 10 ps uncertainty | >= 0 | second pass: -8.8 ps at SS, -2.2 ps at TT, -5.1 ps at FF; third pass, routed: -11.3 ps func SS, -2.1 ps func FF, -8.0 ps shift SS on 26 endpoints, which the ECO stage repairs with 34 buffers | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/eco.tcl` |
 | Clock skew, clk | 5% of the period at port registers | 54.0 ps over all sinks, port skew 22.8 ps, insertion 361.3 ps at SS | 8670efd, second pass, `make signoff` |
 | Clock slew | <= 60 ps | 88.7 ps at TT on 20 of 9,841 clock pins | 8670efd, second pass, `make signoff` |
 | Ring clock | 10 ns | setup met at every corner | 8670efd, second pass, `make signoff` |
@@ -43,14 +59,14 @@ estimates.
 | Enqueue latency, uncontended | <= 10 cycles | 8 | 6c9f576, bench `+test=latency` |
 | Release latency, uncontended | <= 9 cycles | 8 | 6c9f576, bench `+test=latency` |
 | Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches | 6c9f576, `make function-checks` |
-| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 61,190 placed after repair | 8670efd, second pass, `make signoff` |
+| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells); 61,190 placed after repair in the second pass, 51,224 placed before the tree in the third | 8670efd, second pass, `make signoff`; cd006b5, third pass, `flow/place.tcl` |
 | Utilization | 56% | 56.3% placed with scan, 59.9% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl` and `make signoff` |
 | Outline | about 3:2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um | 8670efd, `scripts/check_floorplan.tcl` |
 | SLVT share | <= 35% of cells | 18.1% placed | 8670efd, `flow/place.tcl` |
-| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass; 16 ports lack a port buffer | 8670efd, second pass, `make signoff` |
-| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, no router violation, 413,179 um of wire | 8670efd, second pass, `make signoff` |
+| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass; 16 ports lacked a port buffer in the second pass, and the third pass buffers all 335 signal ports (checked by the flow) | 8670efd, second pass, `make signoff`; cd006b5, third pass, `flow/place.tcl` |
+| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, no router violation; 413,179 um of wire in the second pass, 415,091 um in the third | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/route.tcl` |
 | Power, workload at TT | - | 118.9 mW, 100.7 mW of it in the macros (estimate) | 8670efd, second pass, `make signoff` |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | 3.44% VDD, 3.45% VSS, fed at the M8 and M9 pins | 8670efd, second pass, `make signoff` |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | second pass: 3.44% VDD, 3.45% VSS; the third pass's grid read 2.13% and 2.19% in a proxy of the analysis on the placed design (estimate) | 8670efd, second pass, `make signoff`; cd006b5, record Static drop at the north macro row |
 | DRC, LVS | clean | 0 DRC violations, LVS passes | 8670efd, second pass, `make signoff` |
 | Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 648 to 649 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8670efd, second pass, `make scan-check` on the final database |
 
@@ -81,13 +97,15 @@ command `signoff`, which judges every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage, mutants, memory model tests, four-state check, loop test, placement, floorplan check, early sign-off and scan shift simulation |
+| `make ci` | the test command: testbench, coverage, mutants, memory model tests, four-state check, loop test, placement, floorplan check, early sign-off, scan shift simulation, and the ECO revision's lock, design and bench checks |
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and placement into `build/flow/` |
-| `make cts`, `make grt`, `make route` | clock tree and repair, global route with repair, detailed route |
+| `make cts`, `make grt`, `make route` | clock tree, scan chains rebuilt along the tree, and repair; global route with repair; detailed route and its SPEF |
 | `make final`, `make views` | fill, final database, DEF, netlist, SPEF, GDS and layout picture; block LEF and one Liberty view per corner |
-| `make eco` | timing repair on the extracted routed database (its incremental route is not yet sound, and `make final` does not take it) |
+| `make eco` | timing repair on the routed database's SPEF and incremental route of the changed nets; `make final` takes its database |
+| `make eco-source`, `make eco-tc7` | the ECO revision's patched RTL and bench under `build/eco/`; the class-7 ECO on the routed base, to its own final database and GDS |
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks on the final database |
 | `make function-checks` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make eco-function-checks` | the ECO revision's `signoff run --only lock,design,bench` on the patched copy |
 | `make xcheck`, `make scan-check` | four-state reset check, scan shift through every chain |
 | `make loop-timing` | the two forms of the shaper loop timed at SS |
 
@@ -102,6 +120,7 @@ when the content of one of its inputs changes.
 | `tb/` | top-level testbench and reference model |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | the ECO revision's plan, RTL and bench patches, and its design description generator |
 | `scripts/` | floorplan and scan target check |
 | `tests/` | memory model tests, four-state check, loop forms, scan shift simulation |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
