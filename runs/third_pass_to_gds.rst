@@ -68,9 +68,10 @@ memory data inputs. The 8 ps margin at global route did not cover them. The
 ECO stage read the routed SPEF, repaired hold with 34 buffers to a 3 ps
 margin, and left 67 nets to route again.
 
-ECO_TEXT
+The incremental route of the ECO stage was still running when this record
+was written.
 
 Sign-off
 ========
 
-SIGNOFF_TEXT
+The sign-off run of the third pass has not been made yet.
