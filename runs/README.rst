@@ -38,6 +38,7 @@ that decided something are listed after the table.
    third global route        cd006b5  global route   +78.2     0         +8.0      0                 -      -
    SRAM buffers 3 levels up  cd006b5+ global route   +71.5     0         +8.0      0                 -      -
    third detailed route      1300811  route          +136.2    0         -11.3     0                 0      -
+   third layout checks       1300811  route          +136.2    0         -10.6     0                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:

@@ -68,10 +68,50 @@ memory data inputs. The 8 ps margin at global route did not cover them. The
 ECO stage read the routed SPEF, repaired hold with 34 buffers to a 3 ps
 margin, and left 67 nets to route again.
 
-The incremental route of the ECO stage was still running when this record
-was written.
+The incremental route ran pin access for the whole block and then a first
+pass over the whole die, which reached 349 markers at 60%. It then stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_enqueue.g_ring\[4\].u_write_buffer.g_slot\[1\].entry\[55\]_reg/SE does not have access point
+   Error: eco.tcl, 78 DRT-1231
+
+That flop was not changed. A likely cause is that a new hold buffer placed
+beside it took its scan enable pin's access point, and the next pass should
+route again the nets of every cell that a new cell abuts, as well as those of
+the changed cells. That fix has not been tried, so the final stage has no ECO
+database of this pass.
 
 Sign-off
 ========
 
-The sign-off run of the third pass has not been made yet.
+Because the ECO stage stopped, the final stage was run once by hand on the
+routed database itself (fill, database, DEF, netlist and SPEF with
+``flow/final.tcl``, then the GDS and picture with the commands of the GDS and
+picture rules), and the command checked the layout with
+``signoff run --only ir,clocks,electrical,slack,drc,lvs,routing -j 10``. It
+was not a whole run, and nothing was recorded.
+
+.. table:: Layout checks of the third pass against the second pass
+
+   =================== ================================== ==================================
+   Check               Second pass (whole run)            Third pass, before the ECO stage
+   =================== ================================== ==================================
+   ir                  3.44% VDD, 3.45% VSS (fail)        2.15% VDD, 2.21% VSS (pass)
+   electrical          16 ports without a buffer (fail)   every port buffered (pass)
+   clocks, slew at TT  88.7 ps on 20 pins (fail)          60.8 ps on 5 pins (fail)
+   clocks, port skew   22.8 ps at SS                      23.9 ps at SS
+   slack, setup        +164.7 ps func SS, +66.8 ps shift  +136.2 ps func SS, +58.3 ps shift
+   slack, hold         -8.8 ps SS, -5.1 ps FF             -10.6 ps SS, -1.9 ps FF (3 and 4)
+   drc, lvs, routing   pass                               pass
+   =================== ================================== ==================================
+
+The drop of the new grid is what the proxy predicted (2.13% and 2.19%). The
+clock slew miss moved from the SRAM leaf to a ``ring_clk`` leaf of the ring
+node, where five flops see 60.8 ps at TT. Port skew rose by 1.1 ps. The hold
+misses run from ``scan_in[5]`` into the first flop of chain 5, which the
+ECO stage repairs once its route is sound. Setup lost 28.5 ps at func SS on
+the same descriptor FIFO clock gate enable as before: the launching flop
+arrives 10 ps later and the logic on that path came out slower, and the
+shift SS path from ``rst_n`` to ``rel0_valid`` lost 8.5 ps through its
+output buffer.

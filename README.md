@@ -17,12 +17,14 @@ metals M2 to M4. The macros have no layout of their own in the kit, so they
 are the black rectangles in the north and south rows.
 
 The design is not signed off. The last whole sign-off run (second pass,
-inputs of 8670efd) passed 24 checks and failed IR drop, clock slew, port
-buffers and hold. The third pass (commits cd006b5 to 1300811) changes the
-flow at each of those causes and is routed with no router violation, but its
-sign-off run has not been made at this commit, so the table still gives the
-second pass's sign-off figures beside the third pass's flow figures. Every
-open item is listed in `signoff/pending`.
+inputs of 8670efd) failed IR drop, clock slew, port buffers and hold. The
+third pass (commits cd006b5 to 1300811) changes the flow at each of those
+causes and routes with no router violation. Its ECO stage stopped with a
+router error (DRT-1231), so the layout checks of the command were run once
+on the routed database itself, without a whole run: IR drop, port buffers,
+DRC, LVS and routing pass there, and clock slew (60.8 ps against 60 on 5
+pins) and hold (-10.6 ps on 3 endpoints) still miss. Every open item is
+listed in `signoff/pending`.
 
 The third pass changes the flow as follows (run records in `runs/`):
 
@@ -50,10 +52,10 @@ estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | second pass: WNS +164.7 ps func, +66.8 ps shift, TNS 0 (TT +297.9 ps, FF +353.7 ps); third pass, routed SPEF in the flow: +136.2 ps func, +63.2 ps shift; estimates, SRAM paths on typical views | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/eco.tcl` |
-| Hold at every corner, 10 ps uncertainty | >= 0 | second pass: -8.8 ps at SS, -2.2 ps at TT, -5.1 ps at FF; third pass, routed: -11.3 ps func SS, -2.1 ps func FF, -8.0 ps shift SS on 26 endpoints, which the ECO stage repairs with 34 buffers | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/eco.tcl` |
-| Clock skew, clk | 5% of the period at port registers | 54.0 ps over all sinks, port skew 22.8 ps, insertion 361.3 ps at SS | 8670efd, second pass, `make signoff` |
-| Clock slew | <= 60 ps | 88.7 ps at TT on 20 of 9,841 clock pins | 8670efd, second pass, `make signoff` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | third pass: WNS +136.2 ps func, +58.3 ps shift, TNS 0 (TT +307.3 ps, FF +359.1 ps); second pass +164.7 and +66.8 ps; estimates, SRAM paths on typical views | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Hold at every corner, 10 ps uncertainty | >= 0 | third pass: -10.6 ps at SS (3 endpoints), -4.3 ps at TT, -1.9 ps at FF, from `scan_in[5]`; the ECO stage repairs them but its route stopped (DRT-1231); second pass -8.8, -2.2 and -5.1 ps | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Clock skew, clk | 5% of the period at port registers | third pass: port skew 23.9 ps at SS (second pass 22.8 ps, 54.0 ps over all sinks) | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Clock slew | <= 60 ps | third pass: 60.8 ps at TT on 5 of 9,841 clock pins (a `ring_clk` leaf); second pass 88.7 ps on 20 | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
 | Ring clock | 10 ns | setup met at every corner | 8670efd, second pass, `make signoff` |
 | Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 6c9f576, bench `+test=workload` |
 | Enqueue latency, uncontended | <= 10 cycles | 8 | 6c9f576, bench `+test=latency` |
@@ -63,11 +65,11 @@ estimates.
 | Utilization | 56% | 56.3% placed with scan, 59.9% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl` and `make signoff` |
 | Outline | about 3:2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um | 8670efd, `scripts/check_floorplan.tcl` |
 | SLVT share | <= 35% of cells | 18.1% placed | 8670efd, `flow/place.tcl` |
-| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass; 16 ports lacked a port buffer in the second pass, and the third pass buffers all 335 signal ports (checked by the flow) | 8670efd, second pass, `make signoff`; cd006b5, third pass, `flow/place.tcl` |
+| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass (second pass); the third pass buffers all 335 signal ports and passes the port buffer rule | 8670efd, second pass, `make signoff`; 1300811, third pass, layout checks before the ECO stage |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, no router violation; 413,179 um of wire in the second pass, 415,091 um in the third | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/route.tcl` |
 | Power, workload at TT | - | 118.9 mW, 100.7 mW of it in the macros (estimate) | 8670efd, second pass, `make signoff` |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | second pass: 3.44% VDD, 3.45% VSS; the third pass's grid read 2.13% and 2.19% in a proxy of the analysis on the placed design (estimate) | 8670efd, second pass, `make signoff`; cd006b5, record Static drop at the north macro row |
-| DRC, LVS | clean | 0 DRC violations, LVS passes | 8670efd, second pass, `make signoff` |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | third pass: 2.15% VDD, 2.21% VSS at the workload's power (estimate, typical-only SRAM views); second pass 3.44% and 3.45% | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| DRC, LVS | clean | 0 DRC violations, LVS passes, in both passes | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
 | Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 648 to 649 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8670efd, second pass, `make scan-check` on the final database |
 
 ## RTL freeze
