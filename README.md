@@ -11,10 +11,11 @@ to egress. The block is one flat level in ASAP7 with 17 SRAM macros and about
 
 ![Routed Torne-ATS, M2 blue, M3 green, M4 red](runs/layout.png)
 
-The picture shows the routed block from its GDS (commit 8670efd, second pass,
-drawn by `flow/layout_picture.py` of 42dec83), 223 um wide, with the signal
-metals M2 to M4. The macros have no layout of their own in the kit, so they
-are the black rectangles in the north and south rows.
+The picture shows the routed block of the third pass from its GDS (commit
+1300811, routed database before the ECO stage, drawn by
+`flow/layout_picture.py`), 223 um wide, with the signal metals M2 to M4. The
+macros have no layout of their own in the kit, so they are the black
+rectangles in the north and south rows.
 
 The design is not signed off. The last whole sign-off run (second pass,
 inputs of 8670efd) failed IR drop, clock slew, port buffers and hold. The
