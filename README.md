@@ -48,7 +48,11 @@ measurement, with the commit and run that produced it. The second pass ran
 on the inputs of commit 8670efd before it was made, and later commits change
 no input of its stages up to the final database. Sign-off figures come from
 `make signoff SIGNOFF_FLAGS=--record` on that database (recorded in
-`runs/signoff.csv`). Figures that rest on the typical-only SRAM views are
+`runs/signoff.csv`). The third pass's figures named "layout checks before
+the ECO stage" come from `signoff run --only
+ir,clocks,electrical,slack,drc,lvs,routing` on its routed database, finished
+by hand with `flow/final.tcl` (record Third pass from the power grid to GDS),
+and were not recorded. Figures that rest on the typical-only SRAM views are
 estimates.
 
 | Target | Limit | Measured | Commit, run |
