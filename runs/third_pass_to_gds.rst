@@ -76,11 +76,17 @@ pass over the whole die, which reached 349 markers at 60%. It then stopped:
    [ERROR DRT-1231] Pin u_enqueue.g_ring\[4\].u_write_buffer.g_slot\[1\].entry\[55\]_reg/SE does not have access point
    Error: eco.tcl, 78 DRT-1231
 
-That flop was not changed. A likely cause is that a new hold buffer placed
-beside it took its scan enable pin's access point, and the next pass should
-route again the nets of every cell that a new cell abuts, as well as those of
-the changed cells. That fix has not been tried, so the final stage has no ECO
-database of this pass.
+That flop was not changed. A second attempt took the wires off the nets of
+every cell within one row of a changed cell as well (245 cells, 548 nets in
+all), on the guess that a new hold buffer beside the flop had taken its scan
+enable pin's access point. Its first pass reached 1,067 markers at 60% and
+stopped with the same error on the same pin, so the wires around the pin are
+not the cause. Pin access itself fails for that flop once the new cells are
+legalized, which points at the placement of the new cells next to it. The
+next attempt should keep new cells a site away from locked ones during
+legalization and check pin access before routing. That attempt was not made
+in this pass, the change of the second attempt was not kept, and the final
+stage has no ECO database of this pass.
 
 Sign-off
 ========
