@@ -21,7 +21,7 @@ export RTL_FILES
 COMMON     := flow/settings.tcl
 OPEN       := $(COMMON) flow/open.tcl
 
-.PHONY: all synth floorplan pdn place check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn place check-floorplan clean-flow handoff FORCE
 
 all: place
 
@@ -113,3 +113,4 @@ include mk/checks.mk
 include tests/loop/loop.mk
 include tests/scan/scan.mk
 include mk/eco.mk
+include mk/handoff.mk

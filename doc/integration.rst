@@ -19,10 +19,53 @@ ports, words, registers and cycle timing are given in the Torne-ATS interface
 specification. The design behind them is given in the Torne-ATS
 specification.
 
-The block has been placed but not yet routed. Layout figures below come from
-the first placement (commit aa637ff, database ``build/flow/4_place.odb``),
-either from its stage reports or read from that database with OpenROAD, as
-stated with each figure.
+The block is delivered in two revisions with the same ports, outline, pins
+and supply pins. The base revision is named ``torne_ats``, and the ECO
+revision ``torne_ats-eco`` adds the traffic-class-7 override of section 11.
+Both keep the module name ``torne_ats``, so the chip instantiates either one
+in the same way.
+
+Neither revision is signed off yet. Layout figures of the base revision come
+from the third pass (commit 1300811, run record Third pass from the power grid
+to GDS). Its routed database was taken through the final stage by hand,
+before the ECO stage, and the figures are read from that final database, from
+the layout checks that the sign-off command ran on it, or from the hand-off
+views written from it, as stated with each figure. The ECO revision has no
+database yet. Where no figure exists, the table row is given with the figure
+left out, and the figure is filled from the release run.
+
+1.1 Figures
+-----------
+
+The main figures of the block are listed below. Timing, clock, drop and layout
+figures of the third pass come from the layout checks that the sign-off
+command ran on its routed database, and the cell figures are read from its
+final database. Figures that rest on the typical-only SRAM views are estimates.
+
+.. table:: Block figures
+
+   ================================= ===================== ============================ ============
+   Figure                            Limit                 Base revision, third pass    ECO revision
+   ================================= ===================== ============================ ============
+   setup slack, func, SS             >= 0                  +136.2 ps
+   setup slack, shift, SS            >= 0                  +58.3 ps
+   hold slack, SS, TT, FF            >= 0                  -10.6, -4.3, -1.9 ps
+   clock slew at TT                  <= 60 ps              60.8 ps on 5 pins
+   port register skew, SS            5% of the period      23.9 ps
+   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.21%
+   power, workload run, TT
+   DRC, LVS                          clean                 clean
+   standard cells                    about 50,000          55,863 and 4,801 taps
+   SLVT share                        <= 35% of cells       17.2%
+   utilization                       56% at RTL freeze     58.5%
+   signal wire                                             413,560 um
+   ================================= ===================== ============================ ============
+
+The hold misses of the base revision run from ``scan_in[5]`` into the first
+flop of chain 5. They are left to the timing repair stage after routing
+(``make eco``), whose route stopped with a router error in the third pass. The
+power of the base revision and every figure of the ECO revision are filled
+from the release run.
 
 2 Position in the switch
 ========================
@@ -69,7 +112,7 @@ The block has two clocks, listed below. They are asynchronous to each other.
    ============ ================== ===================== ========== ========== ================================
    Clock        Pin                Source                func       shift      Registers
    ============ ================== ===================== ========== ========== ================================
-   ``clk``      west, y = 123.7 um switch core clock     1.25 ns    10 ns      core, scan chains 0 to 14
+   ``clk``      west, y = 122.5 um switch core clock     1.25 ns    10 ns      core, scan chains 0 to 14
    ``ring_clk`` south, x = 10.1 um register ring clock   10 ns      10 ns      ring node, scan chain 15
    ============ ================== ===================== ========== ========== ================================
 
@@ -83,9 +126,29 @@ on-chip variation.
 The port budgets of section 5 are set against the mean clock arrival at the
 registers inside the block. The chip clock tree must deliver each clock to the
 neighbours' registers with the same latency as to those registers, or the
-difference must be taken out of the neighbours' budgets. The clock insertion
-delay of the block is not known yet, because clock tree synthesis is not
-yet a stage of the make flow.
+difference must be taken out of the neighbours' budgets. The mean arrivals of
+the third pass, from the layout checks of the sign-off command, are listed
+below. Each is counted from the clock edge at the input of the assumed port
+driver (section 5.1), whose delay it includes, to the registers' clock pins,
+midway between early and late. They are the same in both modes.
+
+.. table:: Mean register clock arrival, third pass
+
+   ============ ========== ========== ==========
+   Clock        SS         TT         FF
+   ============ ========== ========== ==========
+   ``clk``      352.5 ps   266.7 ps   219.2 ps
+   ``ring_clk`` 77.2 ps    60.0 ps    50.7 ps
+   ============ ========== ========== ==========
+
+The session that writes the functional hand-off SDC (section 10.5) measures
+the same figures and prints them at the head of the file. In the shift mode
+OpenSTA does not clock the registers behind the clock gates, so the shift SDC
+prints a mean of ``clk`` without them (351.3, 267.5 and 220.9 ps).
+
+The ECO revision keeps the clock tree of the base revision, so its arrivals can
+differ only through the few cells and wires that it changes. Its figures are
+filled from the release run.
 
 4 Resets
 ========
@@ -142,16 +205,34 @@ inside the block is derived in the Torne-ATS specification, section 2.3.
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
 output to drive 4 fF. A longer route to a neighbour must be buffered on the
-chip side. The minimum external delay is 0 on all ports. The block meets hold
-for inputs that change at the clock edge, and its outputs are held only up to
-that edge. A neighbour with a hold requirement at its inputs must cover it on
-its side.
+chip side. Every signal port meets a buffer at its pin inside the block. The
+minimum external delay is 0 on all ports. The block meets hold for inputs that
+change at the clock edge, and its outputs are held only up to that edge. A
+neighbour with a hold requirement at its inputs must cover it on its side.
 
-In the first placement the worst path of ``clk`` ends at a port. It runs from
-the synchronized core reset register to ``rel2_valid``, arrives 406.9 ps after
-the clock edge against the 587.0 ps allowed, and has a slack of +180.1 ps at SS
-with ideal clocks and placement parasitics (placed timing report of
-``flow/place.tcl``, commit aa637ff).
+The worst slack of each interface in the third pass is listed below, in the
+functional mode, setup at SS and hold at FF, where each is smallest. It was
+measured in OpenSTA from the hand-off netlist, SPEF and SDC of the base
+revision (section 10), which reproduce the final stage's own setup and hold
+slack of the block to within 0.6 ps.
+
+.. table:: Worst port slack, third pass
+
+   ====================================== ============ ============
+   Ports                                  Setup, SS    Hold, FF
+   ====================================== ============ ============
+   ``desc_valid``, ``desc_data``,         +312.7 ps    +16.4 ps
+   ``time_now``
+   ``desc_ready``                         +420.6 ps    +68.2 ps
+   ``relg_ready``                         +355.5 ps    +5.1 ps
+   ``relg_valid``, ``relg_data``          +217.7 ps    +45.9 ps
+   ``drop_valid``, ``drop_pointer``       +326.5 ps    +56.0 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,533.5 ps  +19.9 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,665.8 ps  +48.3 ps
+   ====================================== ============ ============
+
+The tightest output is ``rel0_valid``, whose 625 ps output delay leaves the
+least room. The port slack of the ECO revision is filled from the release run.
 
 5.2 Descriptor handshake
 ------------------------
@@ -187,34 +268,36 @@ on in every cycle.
 
 The outline is sized by ``flow/floorplan.tcl`` from the scan-replaced netlist
 to 56% utilization with the macros counted, at a core aspect of 3:2. The
-figures of the first placement are listed below.
+figures read from the final database of the third pass are listed below.
 
-.. table:: Outline, first placement
+.. table:: Outline, third pass
 
-   ====================== ======================================== =======================================
-   Item                   Value                                    Source
-   ====================== ======================================== =======================================
-   die                    225.234 x 151.470 um                     floorplan stage log
-   core                   220.914 x 147.150 um, origin (2.160,     floorplan stage log
-                          2.160) um
-   core margin            2.160 um on each side                    ``flow/settings.tcl``
-   core aspect            1.501                                    ``scripts/check_floorplan.tcl``
-   utilization            56.3% of the core                        ``scripts/check_floorplan.tcl``
-   standard cells         8,382 um2 after scan replacement         floorplan stage log
-   macros                 17, 9,785 um2                            floorplan stage log
-   ====================== ======================================== =======================================
+   ====================== ================================================
+   Item                   Value
+   ====================== ================================================
+   die                    223.074 x 150.390 um
+   core                   218.754 x 146.070 um, origin (2.160, 2.160) um
+   core margin            2.160 um on each side
+   core aspect            1.498
+   standard cells         55,863 and 4,801 taps, 8,908 um2 together
+   macros                 17, 9,785 um2
+   utilization            58.5% of the core, macros counted
+   ====================== ================================================
+
+Fill cells are not counted. The clock tree and the port and hold buffers raise
+the utilization above the 56% of the floorplan.
 
 The macros stand in two rows against the north and south core edges, as the
-Torne-ATS specification, section 10.2, describes. Their extents, read from
-the first placement database, are listed below.
+Torne-ATS specification, section 10.2, describes. Their extents are listed
+below.
 
-.. table:: Macro rows, first placement
+.. table:: Macro rows, third pass
 
    ====== ========================================= ====================== ======================
    Row    Macros from west to east                  x span                 y span
    ====== ========================================= ====================== ======================
-   north  4 bucket, 1 group, 4 ring memories        11.160 to 199.074 um   107.304 to 149.304 um
-   south  4 parameter, 4 ring memories              15.660 to 199.074 um   2.160 to 44.160 um
+   north  4 bucket, 1 group, 4 ring memories        11.160 to 196.914 um   106.200 to 148.200 um
+   south  4 parameter, 4 ring memories              15.660 to 196.914 um   2.160 to 44.160 um
    ====== ========================================= ====================== ======================
 
 Both rows stop 24 um short of the east core edge, which leaves a channel for
@@ -227,22 +310,23 @@ Each interface is restricted by ``flow/floorplan.tcl`` to a band of its edge,
 and the pin placer packs its pins near the cells that they serve, as close as
 two tracks (0.096 um) apart. Pins on the west and east edges are on M4 and
 those on the north and south edges on M5, and each pin shape is 0.084 um deep
-and 0.024 um wide. The bands and the placed positions, read from the first
-placement database in die coordinates, are listed below.
+and 0.024 um wide. The bands follow from the macro positions by the rules of
+the floorplan script. The bands and the placed positions in die coordinates
+are listed below.
 
-.. table:: Pins by edge, first placement
+.. table:: Pins by edge, third pass
 
    ====== ===== ===== ========================= ============================ ======================================
    Edge   Layer Pins  Interface                 Band allowed                 Placed at
    ====== ===== ===== ========================= ============================ ======================================
-   west   M4    119   ``clk``                   whole edge                   y = 123.66 um
-   west   M4          ``rst_n``, descriptor,    whole edge                   y = 72.68 to 83.92 um
+   west   M4    119   ``clk``                   whole edge                   y = 122.51 um
+   west   M4          ``rst_n``, descriptor,    whole edge                   y = 71.63 to 82.86 um
                       time
-   east   M4    148   release group 0           y = 88.02 to 148.31 um       y = 88.04 to 91.50 um
-   east   M4          release group 1           y = 76.73 to 86.02 um        y = 76.81 to 80.27 um
-   east   M4          release group 2           y = 65.45 to 74.73 um        y = 71.24 to 74.70 um
-   east   M4          release group 3           y = 3.16 to 63.45 um         y = 59.92 to 63.37 um
-   north  M5    17    drop                      x = 88.96 to 117.69 um       x = 111.85 to 113.39 um
+   east   M4    148   release group 0           y = 87.20 to 147.23 um       y = 87.28 to 90.73 um
+   east   M4          release group 1           y = 76.20 to 85.20 um        y = 76.24 to 79.69 um
+   east   M4          release group 2           y = 65.18 to 74.20 um        y = 70.67 to 74.12 um
+   east   M4          release group 3           y = 3.16 to 63.18 um         y = 59.63 to 63.08 um
+   north  M5    17    drop                      x = 88.96 to 115.53 um       x = 110.80 to 112.33 um
    south  M5    54    ``scan_in``               x = 3.16 to 13.66 um         x = 3.18 to 4.62 um
    south  M5          ring, ``scan_en``,        x = 3.16 to 13.66 um         x = 10.09 to 13.64 um
                       ``scan_mode``,
@@ -251,7 +335,10 @@ placement database in die coordinates, are listed below.
 
 The pins are placed by the floorplan stage on each run of the flow, and
 their positions within the bands can change until the base revision is signed
-off. The ECO revision keeps them.
+off. The block LEF of each revision gives the positions that hold for it. The
+ECO revision keeps the pins of the base revision, because its sign-off holds
+the outline, the pins, their order and the ports frozen against the routed
+base.
 
 7 Power
 =======
@@ -260,24 +347,27 @@ off. The ECO revision keeps them.
 ---------------
 
 The block has one power domain with the nets ``VDD`` and ``VSS``. Its supply
-pins are the M8 and M9 straps of the grid that ``flow/pdn.tcl`` builds. They
-run over the whole core and end at the core boundary, 2.16 um inside the die
-edge. On each layer a ``VSS`` strap and a ``VDD`` strap form a pair with 1.6
-um between them, and the pairs repeat every 21.6 um. The straps read from the
-first placement database are listed below.
+pins are the M8 and M9 straps of the grid that ``flow/pdn.tcl`` builds. The M8
+straps run across the whole core width and the M9 straps across its whole
+height, and they end at the core boundary, 2.16 um inside the die edge. On
+each layer a ``VSS`` strap and a ``VDD`` strap form a pair with 1.6 um between
+them, and the pairs repeat every 21.6 um. The straps read from the final
+database of the third pass are listed below.
 
-.. table:: Supply pins, first placement
+.. table:: Supply pins, third pass
 
-   ===== =========== ======== ============== ============ =========================================
-   Layer Direction   Width    Pitch per net  Straps       First strap centre
-   ===== =========== ======== ============== ============ =========================================
-   M8    horizontal  1.6 um   21.6 um        7 VDD, 7 VSS ``VSS`` y = 5.16 um, ``VDD`` y = 8.36 um
-   M9    vertical    1.6 um   21.6 um        10 VDD,      ``VSS`` x = 5.16 um, ``VDD`` x = 8.36 um
-                                             11 VSS
-   ===== =========== ======== ============== ============ =========================================
+   ===== =========== ======== ============== ============= =========================================
+   Layer Direction   Width    Pitch per net  Straps        First strap centre
+   ===== =========== ======== ============== ============= =========================================
+   M8    horizontal  1.6 um   21.6 um        7 VDD, 7 VSS  ``VSS`` y = 5.16 um, ``VDD`` y = 8.36 um
+   M9    vertical    1.6 um   21.6 um        10 VDD,       ``VSS`` x = 5.16 um, ``VDD`` x = 8.36 um
+                                             10 VSS
+   ===== =========== ======== ============== ============= =========================================
 
-The grid below the pins is listed in the next table for reference. The M5
-straps also reach the M4 supply pins of the macros.
+The ECO revision keeps the layers V7 to M9 of the base revision unchanged, so
+its supply pins are the same. The grid below the pins is listed in the next
+table for reference. The M5 straps also reach the M4 supply pins of the
+macros.
 
 .. table:: Grid below the supply pins
 
@@ -286,8 +376,9 @@ straps also reach the M4 supply pins of the macros.
    ====== ============================= ========== ==========
    M1, M2 rails along the cell rows     0.018 um   row
    M5     vertical straps               0.120 um   5.4 um
+   M5     vertical straps over macros   0.120 um   2.16 um
    M6     horizontal straps             0.288 um   5.4 um
-   M7     sparse vertical straps        0.544 um   21.6 um
+   M7     vertical straps               0.544 um   10.8 um
    ====== ============================= ========== ==========
 
 7.2 IR drop
@@ -301,50 +392,72 @@ use what remains of the 3%. The sign-off limits of the block
 (``signoff/torne_ats.limits.toml``) hold the block alone to 3% per rail, which
 only bounds its share from above.
 
-The drop of the block is not yet measured. The power grid analysis runs on the
-routed database, which the make flow does not yet build.
+The drop is judged at the typical corner (0.7 V, so 21 mV on each rail), with
+each instance's power over the testbench's workload run, 3 mW added for each
+SRAM macro, and the supply fed at the block's M9 pins. The figures of the
+third pass and the share they leave to the chip are listed below. They rest on
+the typical-only SRAM views and are estimates.
+
+.. table:: Static drop and chip share
+
+   ====== ==================== ====================== ====================
+   Rail   Block, third pass    Left to the chip grid  ECO revision
+   ====== ==================== ====================== ====================
+   VDD    2.15%                0.85%
+   VSS    2.21%                0.79%
+   ====== ==================== ====================== ====================
+
+The third pass's figures come from the layout checks of the sign-off command
+on its routed database. The share that binds the chip is the release run's,
+which also fills the ECO revision's column. For reference, the final stage's
+own analysis at SS (0.63 V), with the tool's default activity, read 4.17% on
+``VDD`` and 3.05% on ``VSS``. That analysis is not the judged figure.
 
 7.3 Power
 ---------
 
 Each SRAM macro is counted at 3 mW, which gives 51 mW for the 17 macros. This
 figure is an assumption, made because the macros have only typical views,
-and is an estimate. The power of the logic is not yet measured. The sign-off
-power check takes it from the activity of the testbench's workload run, and
-that check has not yet run.
+and is an estimate. The power of each revision over the workload run is
+filled from the release run, since the third pass's layout checks did not
+include the power check.
 
 8 Routing layers
 ================
 
 Signals inside the block route on M1 to M7, and clock nets on M4 to M7. M8 and
 M9 carry only the supply straps. The chip reaches the signal pins on M4 and
-M5 from outside the block, and chip routes are not planned across it.
+M5 from outside the block, and chip routes are not planned across it. The
+block LEF obstructs every layer over the whole outline. The third pass routed
+its signals on M2 to M7 with no router violation.
 
 9 Scan
 ======
 
-The block uses full scan with 16 chains, stitched by location after global
-placement. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
-14 are clocked by ``clk`` and chain 15 by ``ring_clk``. In functional
-operation ``scan_en`` and ``scan_mode`` must be held at 0. In the shift mode
-both are 1 and both clocks run at 10 ns. The chains of the first placement are
-listed below.
+The block uses full scan with 16 chains. They are stitched by location after
+global placement and rebuilt along the clock tree once it stands. Chain *n*
+runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 are clocked by
+``clk`` and chain 15 by ``ring_clk``. In functional operation ``scan_en`` and
+``scan_mode`` must be held at 0. In the shift mode both are 1 and both clocks
+run at 10 ns. The chains of the third pass, traced through the final database
+from each ``scan_out`` pin back to its ``scan_in`` pin, are listed below.
 
-.. table:: Scan chains, first placement
+.. table:: Scan chains, third pass
 
-   ============ ============ ========== ==================================
+   ============ ============ ========== =================================================
    Chains       Clock        Flops      Polarity
-   ============ ============ ========== ==================================
-   0 to 14      ``clk``      656 to 658 chains 2, 4, 7, 9, 12 and 14 invert
+   ============ ============ ========== =================================================
+   0 to 14      ``clk``      640 to 658 chains 0, 2, 4, 5, 6, 11, 12 and 14 invert
    15           ``ring_clk`` 111        inverting
-   ============ ============ ========== ==================================
+   ============ ============ ========== =================================================
 
-The chains hold 9,959 scan flops, and no scan flop is left out. A random
-pattern shifted through all 16 chains of the first placement database came
-back after the expected number of flops with the expected polarity on every
-chain (17 passed, 0 failed, the ``make scan-check`` recipe with seed 1). The
-chain lengths and polarities change whenever the design is placed again, so
-the pattern tools must take them from the final netlist.
+The chains hold 9,841 scan flops, which are all the flops of the netlist.
+Every flop is an ``SDFHx1``, which has only an inverted output, and the chains
+hold buffers but no inverter, so a chain inverts when it holds an odd number
+of flops. The chain lengths and polarities change whenever the design is
+placed again, so the pattern tools must take them from the hand-off netlist of
+the revision in use. No shift simulation through the chains of the third
+pass is recorded, and its result is filled from the release run.
 
 In the shift mode the scan inputs are timed for data launched up to 2 ns
 after the clock edge, and the scan outputs for data sampled up to 2 ns before
@@ -356,45 +469,155 @@ within its 1.25 ns bound. The capture cycle, with ``scan_en`` at 0 and
 10 Hand-off views
 =================
 
-The make flow builds the block up to placement today. The state of each
-hand-off view is listed below.
+``make handoff`` writes the views of both revisions from each revision's final
+database, the base revision from ``build/flow`` and the ECO revision from
+``build/eco/flow``. ``make handoff-torne_ats`` and
+``make handoff-torne_ats-eco`` write one revision each. Each target first
+brings the stages of its revision up to date, and each view is written again
+only when the content of one of its inputs changes (database, SPEF,
+constraints or script). The views are placed under
+``build/handoff/<revision>/`` and are not kept in the repository. They are
+listed below.
 
-.. table:: Hand-off views
+.. table:: Hand-off views of one revision
 
-   ========= ===================================================== ==========================================
-   View      Written by                                            State
-   ========= ===================================================== ==========================================
-   netlist   ``make synth`` (``flow/synth.tcl``) writes            synthesized, before scan replacement
-             ``build/flow/1_synth.v``                              (no placed or routed netlist yet)
-   database  ``make place`` writes ``build/flow/4_place.odb``      placed, with scan chains, not routed
-   SDC       ``constraints/func.sdc``, ``constraints/shift.sdc``   by mode, as the block is timed
-   GDS       none                                                  not yet written
-   LEF       none                                                  not yet written
-   Liberty   none                                                  not yet written
-   SPEF      none                                                  not yet written
-   ========= ===================================================== ==========================================
+   ========= =========================================== ===================================================
+   View      Files                                       Written by
+   ========= =========================================== ===================================================
+   layout    ``<revision>.gds``                          the GDS stage, copied
+   abstract  ``<revision>.lef``                          ``flow/views.tcl``, slow session
+   timing    ``<revision>_ss.lib``, ``_tt.lib``,         ``flow/views.tcl``, one session per corner
+             ``_ff.lib``
+   netlist   ``<revision>.v``                            the final stage, copied
+   SPEF      ``<revision>_ss.spef``, ``_tt.spef``,       the final stage, copied once per corner
+             ``_ff.spef``
+   SDC       ``<revision>_func.sdc``,                    ``flow/views.tcl``, one session per mode
+             ``<revision>_shift.sdc``
+   ========= =========================================== ===================================================
 
-The two SDC files read ``/opt/signoff/sdc.tcl`` for the mean clock arrival at
-the block's registers, so they work only in a tool that has that file. A
-chip-level SDC must replace it by the block's measured clock latency once the
-clock tree has been built.
+The corners of the views are those of the kit's cell libraries, as listed
+below. The SRAM macros have one typical view, which every corner uses with
+the doubled derate of the constraints (10% early and late). Every figure that
+rests on an SRAM path, an SRAM power or the SRAM layout is therefore an
+estimate.
+
+.. table:: Corners of the views
+
+   ====== ======= ===========
+   Corner Voltage Temperature
+   ====== ======= ===========
+   SS     0.63 V  100 C
+   TT     0.70 V  25 C
+   FF     0.77 V  0 C
+   ====== ======= ===========
+
+``make views`` still writes the SS and FF timing views and the LEF of the base
+revision under ``build/flow/views`` for ``make signoff``, with the same
+script. Built from the same database, they equal the hand-off files of the
+base revision.
+
+10.1 Layout
+-----------
+
+The GDS is streamed by KLayout from the final DEF with the kit's cell layouts.
+Its top cell is ``torne_ats`` and its extent is the die. The kit has no layout
+for the fakeram and fakeregfile macros, so their cells are empty in the GDS
+and must be replaced by the memory layouts at the chip level.
+
+10.2 Abstract
+-------------
+
+The LEF is written by ``write_abstract_lef -bloat_occupied_layers`` on the
+final database. It holds the outline of the die, the 338 signal pins as
+placed, the ``VDD`` and ``VSS`` pins as the M8 and M9 straps of section 7.1,
+and an obstruction over the whole outline on every layer that the block uses.
+
+10.3 Timing views
+-----------------
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
+that holds the final database, its SPEF and the cell libraries of one corner
+only. With several corners loaded, the fast view takes the slow
+clock-to-output delays, which would hide hold misses at the chip level. The
+session reads the functional constraints without their ``set_driving_cell``
+and with a source latency of 0, because a driving cell would be counted into
+every arc from the clock port and make the view's hold look better than the
+block's. The arcs therefore carry the block's own insertion delay and no input
+driver, and the chip adds its own driver and tree. The view names one cell,
+``torne_ats``, in a library named after the revision and corner
+(``torne_ats_ss``, ``torne_ats_eco_ss`` and so on), in ps and fF. Its nominal
+and operating conditions are copied from the corner's cell library, because
+``write_timing_model`` labels every view 0.70 V and 25 C.
+
+The views model the functional mode only. The shift mode is timed at the chip
+level with the netlist, the SPEF and the shift SDC. In the third pass, the SS
+view at a test top with an ideal clock gave output arrivals 13 to 17 ps
+earlier than the flat timing of the block, mostly the delay of the assumed
+driver on ``clk``, which the view leaves to the chip.
+
+10.4 Netlist and SPEF
+---------------------
+
+The netlist is the final database written without fill and tap cells and
+without supply connections. The SPEF is extracted once by OpenROAD with the
+kit's extraction rules (``rcx_patterns.rules``). The kit has one set of
+rules, with no corner of its own, so the three SPEF files of a revision are
+the same file, byte for byte. The corners differ in the cells only.
+
+10.5 Constraints
+----------------
+
+The committed constraints of each mode (``constraints/func.sdc``,
+``constraints/shift.sdc``) place the port delays against the register nearest
+the mean clock arrival, which a helper of the sign-off tool finds on the
+routed block. Those files therefore run only where that helper is installed.
+The hand-off SDC of each mode is written by ``write_sdc`` from an OpenROAD
+session that holds the final database, its SPEF and the libraries of SS, TT
+and FF together, after the committed constraints have been read. Each port
+delay then names its reference register clock pin directly, and the files need
+no helper. The register is chosen against the mean arrival of every corner at
+once, so one file serves all three corners. In the functional file of the
+third pass it lies within 0.5 ps of each corner's mean. In the shift file it
+lies within 0.5 ps of the mean that OpenSTA sees in that mode, and within
+1.6 ps of the mean of section 3, because OpenSTA leaves out the gated
+registers (see below). The head of each file names the database it was resolved on and
+the mean arrivals that the session measured.
+
+The hand-off SDC holds the input drivers and output loads of section 5.1, the
+case analysis of its mode, the derates, the crossing bounds and the reset
+exceptions of the committed constraints. It is in ps and fF, and it names the
+macros' derates by their kit library names (``fakeram_256x64`` and so on). In
+the third pass, the files read back in OpenSTA on the hand-off netlist and SPEF
+gave the setup and hold slack of the final stage to within 0.6 ps at SS and
+FF in both modes.
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held at
+1. In the shift mode it therefore leaves the registers behind the clock gates
+unclocked, and 5,675 endpoints of the third pass are unconstrained there. They
+are the gated registers themselves and the registers and scan outputs that
+follow them along the chains. That holds for the committed constraints as
+well. The block's sign-off times those registers itself, and a
+chip-level run in OpenSTA shows the same gap.
 
 11 Functional ECO revision
 ==========================
 
-The block is delivered in two revisions. The base revision is the design
-described in these notes. After netlist freeze one functional ECO is made on
-the routed base. It makes each release selector (``ats_release_selector``)
-release an eligible traffic-class-7 head ahead of the minimum search on its
-port, as the OEM's network profile asks. That profile still awaits approval,
-so both revisions are delivered, each with its database and GDS, and the
-choice between them follows the approval.
+The base revision is the design described in these notes. After netlist
+freeze one functional ECO is made on the routed base. It makes each release
+selector (``ats_release_selector``) release an eligible traffic-class-7 head
+ahead of the minimum search on its port, as the OEM's network profile asks.
+That profile still awaits approval, so both revisions are delivered, each with
+its database, GDS and hand-off views, and the choice between them follows the
+approval.
 
 The ECO keeps the floorplan, the macros, the clock tree and the scan chains as
 they are, and it adds or resizes at most 200 cells and moves at most 500. The
 outline, the pins, the supply pins, the scan chains and the port budgets of
 these notes therefore hold for both revisions. At the ports only the release
-order on an egress port changes, as a rule added to the release selection of
-the Torne-ATS interface specification, section 4.2. The ECO revision has a
+order on an egress port changes, as the Torne-ATS interface specification,
+section 10, defines. ``make eco-tc7`` builds the ECO revision's final database
+and GDS under ``build/eco/flow``, and ``make handoff`` writes its views with
+the same scripts as those of the base revision. The ECO revision has a
 sign-off configuration of its own with the same limits as the base revision,
-and its netlist and timing views must be used with it.
+and its netlist, SPEF, SDC and timing views must be used with it. Its layout,
+timing and power figures are filled from the release run.

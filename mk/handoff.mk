@@ -1,0 +1,86 @@
+# ==============================================================================
+# handoff.mk
+# Hand-off views of both revisions
+# ==============================================================================
+
+HANDOFF       := build/handoff
+SDC_HELPER    := /opt/signoff/sdc.tcl
+VIEW_CORNERS  := ss tt ff
+VIEW_MODES    := func shift
+
+.PHONY: handoff-torne_ats handoff-torne_ats-eco
+
+handoff: handoff-torne_ats handoff-torne_ats-eco
+
+# ------------------------------------------------------------------------------
+# Views of one revision
+# ------------------------------------------------------------------------------
+
+# $(1) is the revision and $(2) its flow folder. Digests and logs stay in the
+# flow folder, so that the revision's folder holds only the views.
+define handoff_revision
+handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
+              $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+              $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+              $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+
+$(2)/hashes/handoff_%.sha: private HASHES := $(2)/hashes
+$(HANDOFF)/$(1)/%: private LOGS := $(2)/logs
+
+# Content hashes
+$(2)/hashes/handoff_gds.sha: $(2)/6_final.gds FORCE
+	$$(digest)
+
+$(2)/hashes/handoff_netlist.sha: $(2)/6_final.v FORCE
+	$$(digest)
+
+$(2)/hashes/handoff_spef.sha: $(2)/6_final.spef FORCE
+	$$(digest)
+
+$(2)/hashes/handoff_views.sha: $(COMMON) flow/views.tcl constraints/func.sdc $(SDC_HELPER) \
+                               $(2)/6_final.odb $(2)/6_final.spef FORCE
+	$$(digest)
+
+$(foreach mode,$(VIEW_MODES),$(2)/hashes/handoff_$(mode).sha): $(2)/hashes/handoff_%.sha: \
+    $(COMMON) flow/views.tcl constraints/%.sdc $(SDC_HELPER) $(2)/6_final.odb $(2)/6_final.spef FORCE
+	$$(digest)
+
+# Layout and netlist of the final stage
+$(HANDOFF)/$(1)/$(1).gds: $(2)/hashes/handoff_gds.sha
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.gds $$@.part
+	mv $$@.part $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/hashes/handoff_netlist.sha
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.v $$@.part
+	mv $$@.part $$@
+
+# The kit has one set of extraction rules, so every corner gets the same
+# extracted parasitics, byte for byte.
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(2)/hashes/handoff_spef.sha
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.spef $$@.part
+	mv $$@.part $$@
+
+# Each corner's timing view in a session of its own. The slow session also
+# writes the abstract.
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: \
+    $(2)/hashes/handoff_views.sha
+	$$(call run,handoff_$$*,env FLOW_BUILD=$(2) VIEW_DIR=$(HANDOFF)/$(1) VIEW_NAME=$(1) \
+	  VIEW_CORNER=$$* $$(OPENROAD) flow/views.tcl)
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_ss.lib
+
+# Each mode's constraints, with the reference pins resolved. These sessions
+# read every corner, so they wait for the timing views, whose sessions unpack
+# each corner's cell libraries first. Two sessions unpacking one file at once
+# can leave it truncated.
+$(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
+    $(2)/hashes/handoff_%.sha | $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+	$$(call run,handoff_$$*,env FLOW_BUILD=$(2) VIEW_DIR=$(HANDOFF)/$(1) VIEW_NAME=$(1) \
+	  VIEW_MODE=$$* $$(OPENROAD) flow/views.tcl)
+endef
+
+$(eval $(call handoff_revision,torne_ats,$(BUILD)))
+$(eval $(call handoff_revision,torne_ats-eco,$(ECO_FLOW)))
