@@ -43,9 +43,70 @@ puts "SRAM clock pins taken off clk: [llength $sram_pins]"
 # against the registers behind the gates, which come out about 110 ps later.
 # It is told to leave that offset alone, and the branches are balanced below.
 set clock_buffer BUFx12f_ASAP7_75t_L
+set cluster_size 16
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter 25 \
   -repair_clock_nets -no_insertion_delay
+
+# ------------------------------------------------------------------------------
+# Leaf fanout
+# ------------------------------------------------------------------------------
+
+# ring_clk has too few sinks for the builder's clustering, and its H-tree
+# gave leaves of up to 23 registers over 28 um, which broke the 60 ps clock
+# slew limit at TT. A ring_clk leaf over the cluster size is cut in two
+# across its longer side, and the far half gets a buffer of its own on the
+# same parent. The clustered clk leaves are left as built.
+proc split_leaf {driver limit} {
+  set block [ord::get_db_block]
+  set net   [[$driver getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half  [expr {[llength $loads] / 2}]
+  set near  [lrange $loads 0 [expr {$half - 1}]]
+  set far   [lrange $loads $half end]
+
+  set name  [$driver getName]_split
+  set inst  [odb::dbInst_create $block [$driver getMaster] $name]
+  set split [odb::dbNet_create $block ${name}_net]
+  $split setSigType CLOCK
+  [$inst findITerm A] connect [[$driver findITerm A] getNet]
+  [$inst findITerm Y] connect $split
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $split
+  }
+  foreach {cell group} [list $driver $near $inst $far] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "Leaf %s split, %d loads into %d and %d" [$net getName] \
+    [llength $loads] [llength $near] [llength $far]]
+  return 1
+}
+
+set splits 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_ring_clk [$inst getName]] && [[$inst getMaster] getName] eq $clock_buffer} {
+    incr splits [split_leaf $inst $cluster_size]
+  }
+}
+puts "Leaves split: $splits"
 
 # ------------------------------------------------------------------------------
 # Branch balancing
@@ -215,12 +276,12 @@ proc clock_parent {net} {
 }
 
 # Each SRAM gets a clock buffer of its own once the branches are balanced,
-# so that its large clock pin loads no register leaf. The buffer hangs two
-# levels above the nearest leaf and therefore sits beside the leaf's parent
-# buffer, which clocks the SRAM about one buffer stage ahead of the
-# registers around it. The offset is taken from the setup slack of the SRAM
-# inputs and given to their 50 ps hold time.
-set sram_levels 2
+# so that its large clock pin loads no register leaf. The buffer hangs
+# three levels above the nearest leaf, beside the buffer two stages up,
+# which clocks the SRAM about two buffer stages ahead of the registers
+# around it. The offset is taken from the setup slack of the SRAM inputs
+# and given to their 50 ps hold time.
+set sram_levels 3
 set sram_count 0
 set sram_leaves [dict create]
 foreach iterm $sram_pins {
