@@ -207,8 +207,11 @@ same way. The findings are listed below.
      - A testbench case drives one port pair at one descriptor per cycle
        with refills at every visit, on an even and an odd ring.
      - ``+test=refill``, whose last phase offers one descriptor per cycle
-       for 2,200 cycles to ports 0 and 1 and then to ports 6 and 7 and
-       requires 480 to 560 accepted per 1,000 cycles (529 and 517 seen).
+       to each even port pair in turn, for 2,000 cycles to ports 0 and 1
+       and to ports 6 and 7 and for 600 cycles to each other pair, and
+       requires 480 to 560 accepted per 1,000 cycles (503 to 541 seen).
+       Every ring thereby fills its write buffer, which the inverted slot
+       clock of ring 5 needed to fail.
        Copies of the RTL with buffers of 3 and 4 entries stop on the
        overflow assertion in that phase. An exhaustive search of one ring's
        credit loop (229,986 states) confirms the bound of 5 entries

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
---- a/tb/ats_model.sv	2026-12-20 20:51:18.416740583 +0000
-+++ b/tb/ats_model.sv	2026-12-20 20:51:18.423370538 +0000
+--- a/tb/ats_model.sv	2026-12-20 21:28:29.833005587 +0000
++++ b/tb/ats_model.sv	2026-12-20 21:28:29.837782699 +0000
 @@ -47,10 +47,12 @@
    //     pointer out exactly once, valid only after a cycle with ready high
    //   every cycle of each release group, against the register states that
@@ -74,8 +74,8 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
            choice.valid       = 1'b1;
            choice.frame.slot  = heads[index];
 diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
---- a/tb/torne_ats_tb.sv	2026-12-20 20:51:18.417253584 +0000
-+++ b/tb/torne_ats_tb.sv	2026-12-20 20:51:24.851425357 +0000
+--- a/tb/torne_ats_tb.sv	2026-12-20 21:28:29.833314473 +0000
++++ b/tb/torne_ats_tb.sv	2026-12-20 21:28:29.837031036 +0000
 @@ -186,6 +186,8 @@
    int unsigned random_states [4];
    int          bench_errors;
@@ -135,56 +135,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
                 4'(ingress), 10'(shaper)};
      frame_state[pointer] = FRAME_QUEUED;
      frame_word[pointer]  = word;
-@@ -1690,10 +1707,10 @@
-   // takes a refill read of the shared ring. The ring then writes in two
-   // cycles of four, a pair limit of 500 per 1,000 cycles, to which frames
-   // written straight into an empty head add a few. The check allows 480 to
--  // 560 to cover those and the ends of the window. The write buffers of
--  // ring 0 (ports 0 and 1) and ring 3 (ports 6 and 7) fill to their depth
--  // of five.
--  task automatic pair_stress(input int port);
-+  // 560 to cover those and the ends of the window. The write buffer of the
-+  // pair's ring fills to its depth of five, and a push then meets the drain
-+  // of the same slot.
-+  task automatic pair_stress(input int port, input int window);
-     int accepted_start;
-     int rate;
- 
-@@ -1705,8 +1722,8 @@
- 
-     // Steady window
-     accepted_start = accepted_count;
--    wait_cycles(2000);
--    rate = (accepted_count - accepted_start) / 2;
-+    wait_cycles(window);
-+    rate = (accepted_count - accepted_start) * 1000 / window;
-     $display("refill: ports %0d and %0d accepted %0d descriptors per 1,000 cycles",
-              port, port + 1, rate);
-     drain(1000);
-@@ -1716,6 +1733,8 @@
-   endtask
- 
-   task automatic run_refill();
-+    int pair_ports [8];
-+
-     bring_up();
-     configure_shaper(40, shaper_word(1, 50, 2, 0, 1024, 1));
-     for (int queue = 0; queue < PORT_QUEUES; queue++)
-@@ -1739,9 +1758,10 @@
-     // Ring slots reused
-     ring_reuse(8, 32);
- 
--    // One port pair at full rate
--    pair_stress(0);
--    pair_stress(6);
-+    // Each port pair at full rate, the last six over a shorter window
-+    pair_ports = '{0, 6, 2, 4, 8, 10, 12, 14};
-+    foreach (pair_ports[index])
-+      pair_stress(pair_ports[index], (index < 2) ? 2000 : 600);
-     if (dropped_count != 0)
-       fail($sformatf("%0d frames dropped in runs sized to drop none", dropped_count));
-   endtask
-@@ -1776,6 +1796,7 @@
+@@ -1779,6 +1796,7 @@
      // Port 4g + 2 holds them in queue 0 alone and port 4g + 3 in queue 1
      // alone, so that a fresh head in the other queue meets a clamped one.
      set_ready_all(READY_LOW, 0, 1);
@@ -192,7 +143,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      @(negedge clk);
      for (int queue = 0; queue < PORT_QUEUES; queue++)
        for (int port = 0; port < 16; port++)
-@@ -1796,6 +1817,7 @@
+@@ -1799,6 +1817,7 @@
      set_ready_all(READY_HIGH, 100, 1);
      wait_cycles(400);
      drain(80000);
@@ -200,7 +151,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
      // Old frames first on every port
      foreach (new_frames[later])
-@@ -1834,6 +1856,7 @@
+@@ -1837,6 +1856,7 @@
  
      configure_shaper(72, shaper_word(1, 72, 8, 0, 1));
      configure_shaper(73, shaper_word(1, 73, 8, 0, 1));
@@ -208,7 +159,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
      // Output buffers full from port 4g, so that the turn then passes to the
      // waiting port 4g + 1 and next to 4g + 3, and both deciding visits move
-@@ -1882,6 +1905,7 @@
+@@ -1885,6 +1905,7 @@
      end
      foreach (fill[index])
        wait_out(fill[index], 100);
@@ -216,7 +167,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
      // Order per group
      for (int group = 0; group < 4; group++) begin
-@@ -2501,6 +2525,7 @@
+@@ -2504,6 +2525,7 @@
      set_ready(1, READY_LOW, 0, 1);
  
      // Two frames in the output buffer and a full queue behind them
@@ -224,7 +175,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      @(negedge clk);
      for (int index = 0; index < QUEUE_CAPACITY + 2; index++)
        old_frames.push_back(offer(130, 6, random_between(64, 1518)));
-@@ -2539,6 +2564,7 @@
+@@ -2542,6 +2564,7 @@
        wait_cycles(random_between(4, 14));
      end
      drain(80000);
@@ -232,7 +183,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
      // Old frames first and in order
      for (int index = 1; index < old_frames.size(); index++)
-@@ -2761,6 +2787,782 @@
+@@ -2764,6 +2787,782 @@
    endtask
  
    // ===========================================================================
@@ -1015,7 +966,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
    // Main
    // ===========================================================================
  
-@@ -2771,6 +3573,9 @@
+@@ -2774,6 +3573,9 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", clock_period_ns));
@@ -1025,7 +976,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      seed_streams(seed);
  
      // Bench state
-@@ -2807,6 +3612,7 @@
+@@ -2810,6 +3612,7 @@
      traffic_length_low = 64;
      traffic_length_high = 1518;
      ring_gap_percent   = 0;
@@ -1033,7 +984,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      offer_slot_cycle   = -1;
      desc_ready_dropped = 1'b0;
      ring_thread_enable = 1'b0;
-@@ -2856,11 +3662,14 @@
+@@ -2859,11 +3662,14 @@
        "fairness":     begin time_ns = 64'h7000_0000;              watchdog_cycles = 20000;  end
        "separation":   begin time_ns = 64'h8000_0000;              watchdog_cycles = 20000;  end
        "scrub":        begin time_ns = 64'h9000_0000;              watchdog_cycles = 30000;  end
@@ -1048,7 +999,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      time_now = time_ns[31:0];
  
      started = 1'b1;
-@@ -2872,7 +3681,7 @@
+@@ -2875,7 +3681,7 @@
      join_none
      if (!(test_name inside {"workload", "latency", "shaper", "queues", "refill", "backpressure",
                              "config", "reset_core", "random", "fairness", "separation",
@@ -1057,7 +1008,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
        fail($sformatf("unknown run %s", test_name));
        finish_run();
      end
-@@ -2974,5 +3783,25 @@
+@@ -2977,5 +3783,25 @@
        finish_run();
      end
    end
