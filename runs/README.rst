@@ -52,3 +52,4 @@ Records:
 - Static drop at the north macro row (``power_grid_drop.rst``)
 - Incremental route of the ECO stage (``eco_route.rst``)
 - Third pass from the power grid to GDS (``third_pass_to_gds.rst``)
+- Surviving mutants of both revisions (``mutant_survivors.rst``)
