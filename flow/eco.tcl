@@ -20,8 +20,8 @@ report_scenes routed
 # Repair
 # ------------------------------------------------------------------------------
 
-# Only cells on failing paths change. Unchanged cells are locked through the
-# legalization, so that the routes of every other net stay as they are.
+# Only cells on failing paths change, so that the routes of every other net
+# stay as they are.
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -33,28 +33,24 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 set changed {}
-set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] ||
       [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 puts "Cells added or resized: [llength $changed]"
 
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supplies
+# ------------------------------------------------------------------------------
+# Placement and route
+# ------------------------------------------------------------------------------
 
-# Nets whose pins moved or changed lose their wires and are routed again.
+# Nets whose pins moved or changed lose their wires and are routed again,
+# with the nets that flow/pin_touches.py lists.
+source flow/eco_route.tcl
+legalize_changed $changed
+
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -64,25 +60,14 @@ foreach inst $changed {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {[llength $changed]} {
+  foreach net [listed_nets $reports/pin_touches_route.txt] {
+    dict set touched [$net getName] $net
   }
 }
-puts "Nets to route again: [dict size $touched]"
-global_route -end_incremental
-
+reroute_globally [dict values $touched]
 if {[llength $changed]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
-if {[check_antennas -report_file $reports/antennas_eco.txt]} {
-  repair_antennas -iterations 5
-  detailed_route -output_drc $reports/eco_drc_antennas.rpt -verbose 1
-  check_antennas -report_file $reports/antennas_eco.txt
-}
-if {![design_is_routed]} {
-  error "Some nets are not routed"
+  route_detailed eco
 }
 
 write_db $build/6_eco.odb

@@ -232,32 +232,12 @@ while {[dict size $unplaced]} {
   }
 }
 
-set added_names {}
-foreach inst $added {
-  dict set added_names [$inst getName] 1
+source flow/eco_route.tcl
+legalize_changed $added
+foreach net [listed_nets $reports/pin_touches_base.txt] {
+  dict set touched [$net getName] $net
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $added_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supplies
-
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
+reroute_globally [dict values $touched]
 
 # ------------------------------------------------------------------------------
 # Figures
@@ -300,15 +280,7 @@ if {[info exists ::env(ECO_STOP_AFTER_GRT)]} {
 # Detailed route and antennas
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/eco_tc7_drc.rpt -verbose 1
-if {[check_antennas -report_file $reports/antennas_eco_tc7.txt]} {
-  repair_antennas -iterations 5
-  detailed_route -output_drc $reports/eco_tc7_drc_antennas.rpt -verbose 1
-  check_antennas -report_file $reports/antennas_eco_tc7.txt
-}
-if {![design_is_routed]} {
-  error "Some nets are not routed"
-}
+route_detailed eco_tc7
 
 write_db $build/6_eco.odb
 
