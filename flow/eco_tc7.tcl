@@ -234,6 +234,7 @@ while {[dict size $unplaced]} {
 
 source flow/eco_route.tcl
 legalize_changed $added
+set patched [dict size $touched]
 foreach net [listed_nets $reports/pin_touches_base.txt] {
   dict set touched [$net getName] $net
 }
@@ -259,7 +260,7 @@ foreach inst [$block getInsts] {
 set figures [open $reports/eco_tc7_figures.txt w]
 foreach {figure value} [list cells_added [llength $added] cells_removed [llength $removed] \
                           cells_resized $resized cells_moved $moved \
-                          nets_rerouted [dict size $touched]] {
+                          nets_patched $patched nets_rerouted [dict size $touched]] {
   puts [format "%-14s %5d" $figure $value]
   puts $figures [format "%-14s %5d" $figure $value]
 }
@@ -268,13 +269,6 @@ close $figures
 estimate_parasitics -global_routing
 report_scenes eco_grt
 report_visit_order eco_grt
-
-# Checkpoint at global route, where a run may stop (ECO_STOP_AFTER_GRT)
-if {[info exists ::env(ECO_STOP_AFTER_GRT)]} {
-  write_db $build/6_eco_grt.odb
-  write_verilog $build/6_eco_grt.v
-  exit
-}
 
 # ------------------------------------------------------------------------------
 # Detailed route and antennas

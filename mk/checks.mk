@@ -76,15 +76,26 @@ placement-picture: place
 # Whole sign-off, outside CI
 # ------------------------------------------------------------------------------
 
-# Rebuilds everything to GDS, then runs the command and the project's own
-# scripts on the final database. It takes hours.
-# The project's own checks run whatever the verdict, and the target then
-# fails if the command did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final views
+# Rebuilds both revisions to GDS, then runs the command on each and the
+# project's own scripts on each final database. It takes hours. The project's
+# own checks run whatever the verdict, and the target then fails if the
+# command failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: final views
 	$(SIGNOFF) run signoff/torne_ats.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats; \
 	verdict=$$?; \
 	$(MAKE) xcheck xcheck-selftest check-floorplan && \
 	CHECK_DB=build/flow/6_final.odb $(MAKE) check-floorplan && \
 	$(MAKE) clock-report CLOCK_DATABASE=build/flow/6_final.odb && \
 	$(MAKE) scan-check DB=build/flow/6_final.odb && \
+	exit $$verdict
+
+signoff-eco: eco-tc7
+	$(SIGNOFF) run signoff/torne_ats_eco.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats-eco; \
+	verdict=$$?; \
+	CHECK_DB=$(ECO_FLOW)/6_final.odb $(MAKE) check-floorplan && \
+	$(MAKE) scan-check DB=$(ECO_FLOW)/6_final.odb SCAN_BUILD=build/scan_eco && \
 	exit $$verdict

@@ -110,7 +110,7 @@ command `signoff`, which judges every result.
 | `make final`, `make views` | fill, final database, DEF, netlist, SPEF, GDS and layout picture; block LEF and one Liberty view per corner |
 | `make eco` | timing repair on the routed database's SPEF and incremental route of the changed nets; `make final` takes its database |
 | `make eco-source`, `make eco-tc7` | the ECO revision's patched RTL and bench under `build/eco/`; the class-7 ECO on the routed base, to its own final database and GDS |
-| `make signoff` | everything to GDS, then `signoff run` and the project's own checks on the final database |
+| `make signoff` | both revisions to GDS, then `signoff run` and the project's own checks on each final database (`make signoff-base` and `make signoff-eco` for one revision) |
 | `make function-checks` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make eco-function-checks` | the ECO revision's `signoff run --only lock,design,bench` on the patched copy |
 | `make xcheck`, `make scan-check` | four-state reset check, scan shift through every chain |
