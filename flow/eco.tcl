@@ -6,6 +6,9 @@
 source flow/open.tcl
 open_timing_stage 6_route.odb
 
+# Nothing else runs beside this stage, and its route covers the whole die.
+set_thread_count 14
+
 # Extraction rewrites every wire and drops the router's patches, after
 # which the router reads the whole block back as violations. Repair
 # therefore reads the SPEF written when the routed database was.
