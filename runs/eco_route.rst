@@ -56,3 +56,50 @@ with only five inserted buffers. So the marker count, run time and slack
 after a real ECO route on the second pass's database were not measured
 there. The router's checker also found 9 to 37 markers in each of four boxes
 of the untouched routed database, which an ECO route must clean up too.
+
+Router stop at an untouched pin
+===============================
+
+On the third pass the stage repaired hold with 34 buffers, and its
+incremental route stopped twice at 60% of the first iteration with
+``DRT-1231 Pin u_enqueue.g_ring\[4\].u_write_buffer.g_slot\[1\].entry\[55\]_reg/SE
+does not have access point``, a flop that the repair had not changed. A
+third attempt kept every new cell a site clear of the locked cells and ran
+pin access first, which found a preferred access point on every pin, and
+stopped at the same place again.
+
+The router, run on a routed block, finds the pins of each routed net by the
+wire ends and vias that touch them, and then wants an access point of each
+such pin inside the same routing window. The SE pin of ``SDFHx1`` is two M1
+ends joined by M2 inside the cell. The flop's access point lies on the west
+end (x = 122.697 um), while its scan enable net lands on the M2 part of the
+pin at x = 123.669 um, about 1 um east. A window boundary of the first
+iteration falls between the two, so the east window finds the pin with no access point
+in it.
+
+``flow/pin_touches.py`` now lists, from the routed database, every net whose
+wire touches a pin with M2 shapes more than 0.5 um from its preferred access
+point and in another window of the first iteration (7 gcells). The ECO stage takes the
+wires off those nets with those of the changed nets, so that the router
+routes them afresh from their access points. A pin that still stops the
+router has its net cleared and the route runs again, up to twice, as a
+second line of defence.
+
+.. table:: Nets listed on the third pass's routed database
+
+   ============== =====
+   Pin            Nets
+   ============== =====
+   ``SDFHx1/D``   304
+   ``SDFHx1/SE``  147
+   other          7
+   all            458
+   ============== =====
+
+With the 458 nets and the 67 changed nets cleared, the first iteration on
+the third pass's database ran through the whole die without a stop, on four
+threads beside the fourth pass's detailed route, and ended with 5,852
+markers after 1 h 30 min. The second iteration was then killed when the
+machine ran out of memory, so the route was not finished on that database, and
+the marker count, time and slack at the end were measured on the fourth
+pass instead (record Fourth pass from the clock tree to sign-off).
