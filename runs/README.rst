@@ -39,6 +39,9 @@ that decided something are listed after the table.
    SRAM buffers 3 levels up  cd006b5+ global route   +71.5     0         +8.0      0                 -      -
    third detailed route      1300811  route          +136.2    0         -11.3     0                 0      -
    third layout checks       1300811  route          +136.2    0         -10.6     0                 0      -
+   fourth clock tree         660c706  clock tree     +107.1    0         +2.2      -                 -      -
+   fourth global route       660c706  global route   +70.7     0         +8.0      0                 -      -
+   fourth detailed route     660c706  route          +136.0    0         -5.6      0                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:
@@ -53,3 +56,4 @@ Records:
 - Incremental route of the ECO stage (``eco_route.rst``)
 - Third pass from the power grid to GDS (``third_pass_to_gds.rst``)
 - Surviving mutants of both revisions (``mutant_survivors.rst``)
+- Fourth pass from the clock tree to sign-off (``fourth_pass_to_gds.rst``)

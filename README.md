@@ -19,27 +19,38 @@ rectangles in the north and south rows.
 
 The design is not signed off. The last whole sign-off run (second pass,
 inputs of 8670efd) failed IR drop, clock slew, port buffers and hold. The
-third pass (commits cd006b5 to 1300811) changes the flow at each of those
-causes and routes with no router violation. Its ECO stage stopped with a
-router error (DRT-1231), so the layout checks of the command were run once
-on the routed database itself, without a whole run: IR drop, port buffers,
-DRC, LVS and routing pass there, and clock slew (60.8 ps against 60 on 5
-pins) and hold (-10.6 ps on 3 endpoints) still miss. Every open item is
-listed in `signoff/pending`.
+third pass (commits cd006b5 to 1300811) changed the flow at each of those
+causes and routed with no router violation, but its ECO stage stopped with
+a router error (DRT-1231). The layout checks of the command, run once on its
+routed database without a whole run, passed IR drop, port buffers, DRC, LVS
+and routing, and missed clock slew (60.8 ps against 60 on 5 pins) and hold
+(-10.6 ps on 3 endpoints). Every open item is listed in `signoff/pending`.
 
-The third pass changes the flow as follows (run records in `runs/`):
+The fourth pass (commits 660c706 to 423d14c) reruns the third from the clock
+tree. It cuts the oversized `ring_clk` leaves that carried the slew miss,
+hangs the SRAM clock buffers one level higher (1,294 hold buffers in all,
+against 2,188), and clears the cause of the router error in the ECO stage.
+It routes with no router violation, and on its routed SPEF hold misses by
+at most 5.6 ps on 14 endpoints, which the ECO stage repairs with 20
+buffers. Its whole sign-off run follows the ECO stage (record Fourth pass
+from the clock tree to sign-off).
 
-- Each SRAM clock pin has its own clock buffer, hung on the balanced tree two
-  levels above its nearest register leaf, so no leaf carries a macro.
+The third and fourth passes change the flow as follows (run records in
+`runs/`):
+
+- Each SRAM clock pin has its own clock buffer, hung on the balanced tree
+  three levels above its nearest register leaf, so no leaf carries a macro.
+- `ring_clk` leaves of more than 16 registers are cut in two.
 - The scan chains are rebuilt along the clock tree, leaf by leaf. Hold
-  endpoints before repair fell from 4,436 to 756 and hold buffers from 7,610
-  to 2,188.
+  endpoints before repair fell from 4,436 to 487 and hold buffers from 7,610
+  to 1,294.
 - Every signal port has a buffer at its pin.
 - The grid has M7 straps at 10.8 um and M5 straps at 2.16 um over the macros.
   A proxy of the drop analysis read 2.13% on VDD where the old grid read
   3.42%.
 - Global route repairs hold with an 8 ps margin, and the ECO stage repairs
-  the rest on the routed SPEF and routes the changed nets again.
+  the rest on the routed SPEF and routes the changed nets again, with the
+  nets whose wires would stop the router.
 
 ## Targets and measured results
 
