@@ -82,13 +82,62 @@ The ECO stage read the routed SPEF and repaired hold to a 3 ps margin with
 20 buffers on the 14 endpoints. ``flow/pin_touches.py`` listed 450 nets of
 the routed database whose wires touch a pin away from its access point
 (record Incremental route of the ECO stage), so 490 nets lost their wires.
-Pin access found an access point on every pin, and the first iteration of
-the incremental route ran through the whole die on 14 threads in 34 min
-without a stop, ending with 5,583 markers. The later iterations were still
-running when this record was written.
+Pin access found an access point on every pin. The incremental route ran
+on 14 threads with a peak of 28.5 GB.
+
+.. table:: ECO route markers by iteration
+
+   ========= ===== === ====================
+   Iteration 0     1   2
+   ========= ===== === ====================
+   Markers   5,583 980 stopped at 50%
+   ========= ===== === ====================
+
+The first iteration ran through the whole die without a stop in 32 min, so
+the listed nets cleared the pins of that iteration's windows. The third
+iteration, whose windows are offset from the first, stopped with
+
+::
+
+   [ERROR DRT-1231] Pin g_group\[3\].u_release_group.g_port\[2\].g_queue\[0\].eligibility\[22\]_reg/SI does not have access point
+
+The stage's second line of defence did not act. The error that the router
+returns to the script holds only the message number, not the pin, so the
+script could not name the net to clear, and the stage failed as it must.
+Three changes follow from this. The listing must take the windows of every
+iteration (7 gcells at offsets 0, -2 and -5) and every pin with shapes on
+two layers, not only the first iteration and pins with M2. The retry must
+read the pin from the stage's log. And the base revision's hold should be
+closed before detailed routing, so that its ECO stage has nothing to route:
+the misses left are at most 1.9 ps (below).
 
 Sign-off
 ========
 
-The whole sign-off run of this pass had not started when this record was
-written.
+Because the ECO stage failed, the final stage was run by hand on the routed
+database (``flow/final.tcl`` with the routed database as its input, in a
+folder of its own), and the command checked it with ``signoff run --only
+clocks,slack,electrical,ir -j 8``. This was not a whole run, and nothing was
+recorded. DRC, LVS and routing were not checked on this pass.
+
+.. table:: Layout checks of the fourth pass against the third pass
+
+   =================== ==================================== ====================================
+   Check               Third pass, routed                   Fourth pass, routed
+   =================== ==================================== ====================================
+   clocks, slew at TT  60.8 ps on 5 pins (fail)             33.7 ps, no pin over (pass)
+   clocks, port skew   23.9 ps at SS                        22.6 ps at SS (40.0 ps over all sinks)
+   ir                  2.15% VDD, 2.21% VSS (pass)          2.15% VDD, 2.20% VSS (pass)
+   electrical          pass                                 pass
+   slack, setup        +136.2 ps func SS, +58.3 ps shift    +136.0 ps func SS, +68.0 ps shift
+   slack, hold SS      -10.6 ps on 3 endpoints              -1.9 ps on 1 endpoint
+   slack, hold FF      -1.9 ps on 4 endpoints               -1.4 ps on 3 endpoints
+   =================== ==================================== ====================================
+
+The clock slew check passes with 26 ps to spare, and the pending row for it
+is removed. Port skew is back under the second pass's 22.8 ps. The worst
+hold miss at SS runs from ``scan_in[7]`` into the scan input of
+``u_enqueue.g_ring[5].u_write_buffer.tail_slot[1]_reg``, and those at FF
+from ring 0's write buffer into the data inputs of its SRAM. TT passes. The
+worst setup at func SS is the descriptor FIFO clock gate enable, as in the
+third pass.

@@ -11,8 +11,8 @@ to egress. The block is one flat level in ASAP7 with 17 SRAM macros and about
 
 ![Routed Torne-ATS, M2 blue, M3 green, M4 red](runs/layout.png)
 
-The picture shows the routed block of the third pass from its GDS (commit
-1300811, routed database before the ECO stage, drawn by
+The picture shows the routed block of the fourth pass from its GDS (commit
+423d14c, routed database finished by hand without the ECO stage, drawn by
 `flow/layout_picture.py`), 223 um wide, with the signal metals M2 to M4. The
 macros have no layout of their own in the kit, so they are the black
 rectangles in the north and south rows.
@@ -29,11 +29,14 @@ and routing, and missed clock slew (60.8 ps against 60 on 5 pins) and hold
 The fourth pass (commits 660c706 to 423d14c) reruns the third from the clock
 tree. It cuts the oversized `ring_clk` leaves that carried the slew miss,
 hangs the SRAM clock buffers one level higher (1,294 hold buffers in all,
-against 2,188), and clears the cause of the router error in the ECO stage.
-It routes with no router violation, and on its routed SPEF hold misses by
-at most 5.6 ps on 14 endpoints, which the ECO stage repairs with 20
-buffers. Its whole sign-off run follows the ECO stage (record Fourth pass
-from the clock tree to sign-off).
+against 2,188), and clears the pins that stopped the ECO route in its first
+iteration. It routes with no router violation. Its ECO stage repaired hold
+with 20 buffers, but its route stopped with DRT-1231 at another pin in its
+third iteration, so the layout checks of the command were run once more on
+the routed database itself: clock slew (33.7 ps), port skew (22.6 ps), IR
+drop, port buffers and setup pass, and hold misses by 1.9 ps at SS on one
+endpoint and by 1.4 ps at FF on three (record Fourth pass from the clock
+tree to sign-off). DRC, LVS and routing were not checked on that pass.
 
 The third and fourth passes change the flow as follows (run records in
 `runs/`):
@@ -68,10 +71,10 @@ estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | third pass: WNS +136.2 ps func, +58.3 ps shift, TNS 0 (TT +307.3 ps, FF +359.1 ps); second pass +164.7 and +66.8 ps; estimates, SRAM paths on typical views | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Hold at every corner, 10 ps uncertainty | >= 0 | third pass: -10.6 ps at SS (3 endpoints), -4.3 ps at TT, -1.9 ps at FF, from `scan_in[5]`; the ECO stage repairs them but its route stopped (DRT-1231); second pass -8.8, -2.2 and -5.1 ps | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Clock skew, clk | 5% of the period at port registers | third pass: port skew 23.9 ps at SS (second pass 22.8 ps, 54.0 ps over all sinks) | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Clock slew | <= 60 ps | third pass: 60.8 ps at TT on 5 of 9,841 clock pins (a `ring_clk` leaf); second pass 88.7 ps on 20 | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | fourth pass: WNS +136.0 ps func, +68.0 ps shift, TNS 0 (TT +316.4 ps, FF +362.2 ps); third pass: WNS +136.2 ps func, +58.3 ps shift, TNS 0 (TT +307.3 ps, FF +359.1 ps); second pass +164.7 and +66.8 ps; estimates, SRAM paths on typical views | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Hold at every corner, 10 ps uncertainty | >= 0 | fourth pass: -1.9 ps at SS (1 endpoint, from `scan_in[7]`), TT met, -1.4 ps at FF (3 endpoints, ring 0 SRAM inputs), without the ECO stage, whose route stopped (DRT-1231); third pass: -10.6 ps at SS (3 endpoints), -4.3 ps at TT, -1.9 ps at FF, from `scan_in[5]`; the ECO stage repairs them but its route stopped (DRT-1231); second pass -8.8, -2.2 and -5.1 ps | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Clock skew, clk | 5% of the period at port registers | fourth pass: port skew 22.6 ps at SS, 40.0 ps over all sinks; third pass: port skew 23.9 ps at SS (second pass 22.8 ps, 54.0 ps over all sinks) | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Clock slew | <= 60 ps | fourth pass: 33.7 ps at TT, no pin over; third pass: 60.8 ps at TT on 5 of 9,841 clock pins (a `ring_clk` leaf); second pass 88.7 ps on 20 | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
 | Ring clock | 10 ns | setup met at every corner | 8670efd, second pass, `make signoff` |
 | Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 6c9f576, bench `+test=workload` |
 | Enqueue latency, uncontended | <= 10 cycles | 8 | 6c9f576, bench `+test=latency` |
@@ -84,7 +87,7 @@ estimates.
 | Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass (second pass); the third pass buffers all 335 signal ports and passes the port buffer rule | 8670efd, second pass, `make signoff`; 1300811, third pass, layout checks before the ECO stage |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, no router violation; 413,179 um of wire in the second pass, 415,091 um in the third | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/route.tcl` |
 | Power, workload at TT | - | 118.9 mW, 100.7 mW of it in the macros (estimate) | 8670efd, second pass, `make signoff` |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | third pass: 2.15% VDD, 2.21% VSS at the workload's power (estimate, typical-only SRAM views); second pass 3.44% and 3.45% | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | fourth pass: 2.15% VDD, 2.20% VSS; third pass: 2.15% VDD, 2.21% VSS at the workload's power (estimate, typical-only SRAM views); second pass 3.44% and 3.45% | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
 | DRC, LVS | clean | 0 DRC violations, LVS passes, in both passes | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
 | Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 648 to 649 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8670efd, second pass, `make scan-check` on the final database |
 
