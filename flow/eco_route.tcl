@@ -103,6 +103,19 @@ proc reroute_globally {nets} {
   global_route -end_incremental
 }
 
+# Pin that the last DRT-1231 in the stage's log names. The error that the
+# router hands to the script carries only the message number.
+proc stopping_pin {} {
+  set log $::build/logs/6_eco.log
+  if {![file exists $log]} {
+    return ""
+  }
+  set handle [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  return [lindex $pins end]
+}
+
 # Pin access is checked before the detailed route, which takes about half
 # an hour on the whole die. A pin that the router still finds without
 # access has the wires of its net removed, and the route runs again, up to
@@ -120,7 +133,8 @@ proc route_detailed {tag} {
     if {!$failed} {
       break
     }
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    set pin [stopping_pin]
+    if {$attempt == 3 || $message ne "DRT-1231" || $pin eq ""} {
       error $message
     }
     set net [[[ord::get_db_block] findITerm $pin] getNet]
