@@ -3,16 +3,18 @@
 # Shaper loop forms: agreement test and timing
 # ==============================================================================
 
-LOOP_BUILD     ?= build/loop
-LOOP_STANDARD  ?= tests/loop/ats_shaper_loop_standard.sv
-LOOP_REWRITTEN ?= rtl/ats_shaper_loop.sv
-LOOP_FILES      = rtl/ats_pkg.sv $(LOOP_REWRITTEN) $(LOOP_STANDARD) tests/loop/ats_loop_harness.sv
-LOOP_ARGS      ?= +sequences=4000 +length=48 +seed=1
-LOOP_DATABASE  ?= build/flow/4_place.odb
+LOOP_BUILD           ?= build/loop
+LOOP_STANDARD        ?= tests/loop/ats_shaper_loop_standard.sv
+LOOP_REWRITTEN       ?= rtl/ats_shaper_loop.sv
+LOOP_FILES            = rtl/ats_pkg.sv $(LOOP_REWRITTEN) $(LOOP_STANDARD) tests/loop/ats_loop_harness.sv
+LOOP_ARGS            ?= +sequences=4000 +length=48 +seed=1
+LOOP_DATABASE        ?= build/flow/4_place.odb
+LOOP_ROUTED_DATABASE ?= build/flow/6_final.odb
+LOOP_ROUTED_SPEF     ?= build/flow/6_final.spef
 
-export LOOP_BUILD LOOP_FILES LOOP_DATABASE
+export LOOP_BUILD LOOP_FILES LOOP_DATABASE LOOP_ROUTED_DATABASE LOOP_ROUTED_SPEF
 
-.PHONY: loop-test loop-timing loop-placed
+.PHONY: loop-test loop-timing loop-placed loop-routed
 
 # ------------------------------------------------------------------------------
 # Both forms against the standard's update (Icarus)
@@ -51,3 +53,15 @@ loop-placed:
 	  { tail -n 20 $(LOOP_BUILD)/placed.log; exit 1; }
 	grep "^LOOP placed" $(LOOP_BUILD)/placed.log | tee $(LOOP_BUILD)/loop_placed.txt
 	test $$(grep -c "slack" $(LOOP_BUILD)/loop_placed.txt) -eq 2
+
+# ------------------------------------------------------------------------------
+# Loop registers in the final routed design, SS and FF
+# ------------------------------------------------------------------------------
+
+loop-routed:
+	@mkdir -p $(LOOP_BUILD)
+	openroad -no_init -exit tests/loop/loop_routed.tcl > $(LOOP_BUILD)/routed.log 2>&1 || \
+	  { tail -n 20 $(LOOP_BUILD)/routed.log; exit 1; }
+	grep "^LOOP routed" $(LOOP_BUILD)/routed.log | tee $(LOOP_BUILD)/loop_routed.txt
+	test $$(grep -c " loop slack " $(LOOP_BUILD)/loop_routed.txt) -eq 4
+	test $$(grep -c " worst slack " $(LOOP_BUILD)/loop_routed.txt) -eq 4
