@@ -44,28 +44,33 @@ final database. Figures that rest on the typical-only SRAM views are estimates.
 
 .. table:: Block figures
 
-   ================================= ===================== ============================ ============
-   Figure                            Limit                 Base revision, third pass    ECO revision
-   ================================= ===================== ============================ ============
-   setup slack, func, SS             >= 0                  +136.2 ps
-   setup slack, shift, SS            >= 0                  +58.3 ps
-   hold slack, SS, TT, FF            >= 0                  -10.6, -4.3, -1.9 ps
-   clock slew at TT                  <= 60 ps              60.8 ps on 5 pins
-   port register skew, SS            5% of the period      23.9 ps
-   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.21%
+   ================================= ===================== ======================= ===================== ============
+   Figure                            Limit                 Base, third pass        Base, fourth pass     ECO revision
+   ================================= ===================== ======================= ===================== ============
+   setup slack, func, SS             >= 0                  +136.2 ps               +136.0 ps
+   setup slack, shift, SS            >= 0                  +58.3 ps                +68.0 ps
+   hold slack, SS, TT, FF            >= 0                  -10.6, -4.3, -1.9 ps    -1.9, +0.1, -1.4 ps
+   clock slew at TT                  <= 60 ps              60.8 ps on 5 pins       33.7 ps
+   port register skew, SS            5% of the period      23.9 ps                 22.6 ps
+   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.21%            2.15%, 2.20%
    power, workload run, TT
    DRC, LVS                          clean                 clean
    standard cells                    about 50,000          55,863 and 4,801 taps
    SLVT share                        <= 35% of cells       17.2%
    utilization                       56% at RTL freeze     58.5%
    signal wire                                             413,560 um
-   ================================= ===================== ============================ ============
+   ================================= ===================== ======================= ===================== ============
 
-The hold misses of the base revision run from ``scan_in[5]`` into the first
-flop of chain 5. They are left to the timing repair stage after routing
-(``make eco``), whose route stopped with a router error in the third pass. The
-power of the base revision and every figure of the ECO revision are filled
-from the release run.
+The fourth pass (commit 423d14c, run record Fourth pass from the clock tree
+to sign-off) reran the third from the clock tree, and its figures come from
+the layout checks that the sign-off command ran on its routed database,
+finished by hand without the ECO stage. Its cell figures were not read, and
+the rest of this document gives the third pass's figures. The hold misses of
+the fourth pass run from ``scan_in[7]`` into a scan input at SS and from
+ring 0's write buffer into its SRAM at FF. They are left to the timing repair
+stage after routing (``make eco``), whose route stopped with a router error
+in both passes. The power of the base revision and every figure of the ECO
+revision are filled from the release run.
 
 2 Position in the switch
 ========================
