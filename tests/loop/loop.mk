@@ -44,24 +44,23 @@ loop-timing:
 	test $$(grep -c "slack" $(LOOP_BUILD)/loop_timing.txt) -eq 4
 
 # ------------------------------------------------------------------------------
-# Loop registers in the placed design
+# Loop registers in the placed and in the final routed design
 # ------------------------------------------------------------------------------
+
+# $(1) is the stage, placed or routed, and its script's name
+define loop_report
+	@mkdir -p $(LOOP_BUILD)
+	openroad -no_init -exit tests/loop/loop_$(1).tcl > $(LOOP_BUILD)/$(1).log 2>&1 || \
+	  { tail -n 20 $(LOOP_BUILD)/$(1).log; exit 1; }
+	grep "^LOOP $(1)" $(LOOP_BUILD)/$(1).log | tee $(LOOP_BUILD)/loop_$(1).txt
+endef
 
 loop-placed:
-	@mkdir -p $(LOOP_BUILD)
-	openroad -no_init -exit tests/loop/loop_placed.tcl > $(LOOP_BUILD)/placed.log 2>&1 || \
-	  { tail -n 20 $(LOOP_BUILD)/placed.log; exit 1; }
-	grep "^LOOP placed" $(LOOP_BUILD)/placed.log | tee $(LOOP_BUILD)/loop_placed.txt
+	$(call loop_report,placed)
 	test $$(grep -c "slack" $(LOOP_BUILD)/loop_placed.txt) -eq 2
 
-# ------------------------------------------------------------------------------
-# Loop registers in the final routed design, SS and FF
-# ------------------------------------------------------------------------------
-
+# SS and FF, setup and hold
 loop-routed:
-	@mkdir -p $(LOOP_BUILD)
-	openroad -no_init -exit tests/loop/loop_routed.tcl > $(LOOP_BUILD)/routed.log 2>&1 || \
-	  { tail -n 20 $(LOOP_BUILD)/routed.log; exit 1; }
-	grep "^LOOP routed" $(LOOP_BUILD)/routed.log | tee $(LOOP_BUILD)/loop_routed.txt
+	$(call loop_report,routed)
 	test $$(grep -c " loop slack " $(LOOP_BUILD)/loop_routed.txt) -eq 4
 	test $$(grep -c " worst slack " $(LOOP_BUILD)/loop_routed.txt) -eq 4
