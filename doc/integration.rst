@@ -54,7 +54,7 @@ final database. Figures that rest on the typical-only SRAM views are estimates.
    port register skew, SS            5% of the period      23.9 ps                 22.6 ps
    static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.21%            2.15%, 2.20%
    power, workload run, TT
-   DRC, LVS                          clean                 clean
+   DRC, LVS                          clean                 clean                   clean
    standard cells                    about 50,000          55,863 and 4,801 taps
    SLVT share                        <= 35% of cells       17.2%
    utilization                       56% at RTL freeze     58.5%

@@ -42,7 +42,7 @@ that decided something are listed after the table.
    fourth clock tree         660c706  clock tree     +107.1    0         +2.2      -                 -      -
    fourth global route       660c706  global route   +70.7     0         +8.0      0                 -      -
    fourth detailed route     660c706  route          +136.0    0         -5.6      0                 0      -
-   fourth layout checks      423d14c  route          +136.0    0         -1.9      0                 -      -
+   fourth layout checks      423d14c  route          +136.0    0         -1.9      0                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:

@@ -73,7 +73,8 @@ and 626,661 vias.
 
 On the routed SPEF the block missed hold on 14 endpoints, by 5.6 ps at func
 SS, 1.4 ps at func FF and 1.5 ps at shift SS, against 26 endpoints and
-11.3 ps in the third pass.
+11.3 ps in the third pass. The DRC deck ran, as in every run of the command, on a sample of
+the die's windows (74 of 368 here).
 
 ECO stage
 =========
@@ -117,8 +118,10 @@ Sign-off
 Because the ECO stage failed, the final stage was run by hand on the routed
 database (``flow/final.tcl`` with the routed database as its input, in a
 folder of its own), and the command checked it with ``signoff run --only
-clocks,slack,electrical,ir -j 8``. This was not a whole run, and nothing was
-recorded. DRC, LVS and routing were not checked on this pass.
+clocks,slack,electrical,ir -j 8`` and ``signoff run --only
+drc,lvs,routing,antenna -j 12``, the GDS streamed from that database by the
+commands of the GDS rule. These were not whole runs, and nothing was
+recorded.
 
 .. table:: Layout checks of the fourth pass against the third pass
 
@@ -132,6 +135,7 @@ recorded. DRC, LVS and routing were not checked on this pass.
    slack, setup        +136.2 ps func SS, +58.3 ps shift    +136.0 ps func SS, +68.0 ps shift
    slack, hold SS      -10.6 ps on 3 endpoints              -1.9 ps on 1 endpoint
    slack, hold FF      -1.9 ps on 4 endpoints               -1.4 ps on 3 endpoints
+   drc, lvs, routing   pass                                 pass
    =================== ==================================== ====================================
 
 The clock slew check passes with 26 ps to spare, and the pending row for it
@@ -141,3 +145,5 @@ hold miss at SS runs from ``scan_in[7]`` into the scan input of
 from ring 0's write buffer into the data inputs of its SRAM. TT passes. The
 worst setup at func SS is the descriptor FIFO clock gate enable, as in the
 third pass.
+The DRC deck of the command runs on a sample of the die's windows, 74 of 368
+in this run.

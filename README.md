@@ -36,7 +36,7 @@ third iteration, so the layout checks of the command were run once more on
 the routed database itself: clock slew (33.7 ps), port skew (22.6 ps), IR
 drop, port buffers and setup pass, and hold misses by 1.9 ps at SS on one
 endpoint and by 1.4 ps at FF on three (record Fourth pass from the clock
-tree to sign-off). DRC, LVS and routing were not checked on that pass.
+tree to sign-off). DRC, LVS and routing pass there too.
 
 The third and fourth passes change the flow as follows (run records in
 `runs/`):
@@ -88,7 +88,7 @@ estimates.
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, no router violation; 413,179 um of wire in the second pass, 415,091 um in the third | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/route.tcl` |
 | Power, workload at TT | - | 118.9 mW, 100.7 mW of it in the macros (estimate) | 8670efd, second pass, `make signoff` |
 | Static IR drop, 3 mW per SRAM | <= 3% per rail | fourth pass: 2.15% VDD, 2.20% VSS; third pass: 2.15% VDD, 2.21% VSS at the workload's power (estimate, typical-only SRAM views); second pass 3.44% and 3.45% | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| DRC, LVS | clean | 0 DRC violations, LVS passes, in both passes | 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
+| DRC, LVS | clean | 0 DRC violations, LVS passes, in the second, third and fourth passes | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
 | Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 648 to 649 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8670efd, second pass, `make scan-check` on the final database |
 
 ## RTL freeze
