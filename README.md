@@ -66,7 +66,11 @@ no input of its stages up to the final database. Sign-off figures come from
 the ECO stage" come from `signoff run --only
 ir,clocks,electrical,slack,drc,lvs,routing` on its routed database, finished
 by hand with `flow/final.tcl` (record Third pass from the power grid to GDS),
-and were not recorded. Figures that rest on the typical-only SRAM views are
+and were not recorded. The fourth pass's figures named "layout checks of the
+routed database" come from `signoff run --only clocks,slack,electrical,ir`
+and `--only drc,lvs,routing,antenna` on its routed database, finished the
+same way (record Fourth pass from the clock tree to sign-off), and were not
+recorded either. Figures that rest on the typical-only SRAM views are
 estimates.
 
 | Target | Limit | Measured | Commit, run |
