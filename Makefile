@@ -13,7 +13,6 @@ LOGS       := $(BUILD)/logs
 HASHES     := $(BUILD)/hashes
 YOSYS      ?= yosys
 OPENROAD   ?= openroad -no_init -exit
-PYROAD     ?= openroad -python -no_init
 
 # RTL for synthesis, package first; simulation models stay out
 RTL_FILES  ?= $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/ats_pkg.sv $(filter-out rtl/ats_pkg.sv,$(wildcard rtl/*.sv))))

@@ -23,14 +23,18 @@ report_scenes routed
 # Repair
 # ------------------------------------------------------------------------------
 
-# Only cells on failing paths change, so that the routes of every other net
-# stay as they are.
+# Only cells on failing paths change, so that every other cell keeps its
+# place and every other net its global route.
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-set hold_margin 3
+# Every wire is routed again below, from the same global route. Against the
+# routed wires that the repair reads, that moves hold slack by a few ps, so
+# the margin equals the global-route stage's, which covered the move from
+# estimated to extracted wires (first percentile -8 ps).
+set hold_margin 8
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -49,8 +53,8 @@ puts "Cells added or resized: [llength $changed]"
 # Placement and route
 # ------------------------------------------------------------------------------
 
-# Nets whose pins moved or changed lose their wires and are routed again,
-# with the nets that flow/pin_touches.py lists.
+# Nets whose pins moved or changed are routed globally again. The detailed
+# route then starts afresh on every net.
 source flow/eco_route.tcl
 legalize_changed $changed
 
@@ -61,11 +65,6 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
-  }
-}
-if {[llength $changed]} {
-  foreach net [listed_nets $reports/pin_touches_route.txt] {
-    dict set touched [$net getName] $net
   }
 }
 reroute_globally [dict values $touched]

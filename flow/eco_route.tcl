@@ -59,25 +59,6 @@ proc pins_without_access {} {
   return $missing
 }
 
-# Nets listed by flow/pin_touches.py, whose wires touch a pin away from its
-# access points and would stop the router
-proc listed_nets {listing} {
-  set nets {}
-  set handle [open $listing]
-  foreach line [split [string trim [read $handle]] \n] {
-    if {![regexp {^(\S+)} $line -> name]} {
-      continue
-    }
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      error "$listing names $name, which is not in the block"
-    }
-    lappend nets $net
-  }
-  close $handle
-  return $nets
-}
-
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -95,31 +76,20 @@ proc route_markers {report} {
   return $markers
 }
 
-# The given nets lose their wires and are routed globally again, with the
-# rest of the block in place
+# The given nets lose their wires and are routed globally again, while the
+# rest of the block keeps its global route
 proc reroute_globally {nets} {
   destroy_wires $nets
   puts "Nets to route again: [llength $nets]"
   global_route -end_incremental
 }
 
-# Pin that the last DRT-1231 in the stage's log names. The error that the
-# router hands to the script carries only the message number.
-proc stopping_pin {} {
-  set log $::build/logs/6_eco.log
-  if {![file exists $log]} {
-    return ""
-  }
-  set handle [open $log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  return [lindex $pins end]
-}
-
-# Pin access is checked before the detailed route, which takes about half
-# an hour on the whole die. A pin that the router still finds without
-# access has the wires of its net removed, and the route runs again, up to
-# twice.
+# Every signal and clock net loses its wires, and the router starts again
+# from the global route. On a routed block it found the pins of each old
+# wire by the shapes that touch them, and stopped with DRT-1231 wherever
+# such a touch and the pin's access points fell in different windows.
+# Routing from the guides alone avoids that, so an ECO route costs about as
+# long as the block's own detailed route.
 proc route_detailed {tag} {
   pin_access
   set missing [pins_without_access]
@@ -127,21 +97,17 @@ proc route_detailed {tag} {
     error "[llength $missing] pins without an access point: [lrange $missing 0 9]"
   }
 
-  set report $::reports/${tag}_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    if {!$failed} {
-      break
+  set routed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend routed $net
     }
-    set pin [stopping_pin]
-    if {$attempt == 3 || $message ne "DRT-1231" || $pin eq ""} {
-      error $message
-    }
-    set net [[[ord::get_db_block] findITerm $pin] getNet]
-    destroy_wires [list $net]
-    puts "Route attempt $attempt stopped at $pin, wires of [$net getName] removed"
   }
+  destroy_wires $routed
+  puts "Nets whose wires were removed: [llength $routed]"
 
+  set report $::reports/${tag}_drc.rpt
+  detailed_route -output_drc $report -drc_report_iter_step 10 -verbose 1
   if {[check_antennas -report_file $::reports/antennas_$tag.txt]} {
     repair_antennas -iterations 5
     set report $::reports/${tag}_drc_antennas.rpt

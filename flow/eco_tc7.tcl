@@ -234,10 +234,6 @@ while {[dict size $unplaced]} {
 
 source flow/eco_route.tcl
 legalize_changed $added
-set patched [dict size $touched]
-foreach net [listed_nets $reports/pin_touches_base.txt] {
-  dict set touched [$net getName] $net
-}
 reroute_globally [dict values $touched]
 
 # ------------------------------------------------------------------------------
@@ -260,7 +256,7 @@ foreach inst [$block getInsts] {
 set figures [open $reports/eco_tc7_figures.txt w]
 foreach {figure value} [list cells_added [llength $added] cells_removed [llength $removed] \
                           cells_resized $resized cells_moved $moved \
-                          nets_patched $patched nets_rerouted [dict size $touched]] {
+                          nets_patched [dict size $touched]] {
   puts [format "%-14s %5d" $figure $value]
   puts $figures [format "%-14s %5d" $figure $value]
 }

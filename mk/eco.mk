@@ -47,7 +47,7 @@ $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb
 $(ECO_HASHES)/synth.sha: $(COMMON) flow/synth.tcl eco/rtl.patch $(RTL_FILES) $(ECO_BUILD)/design.json FORCE
 	$(digest)
 
-$(ECO_HASHES)/patch.sha: $(OPEN) $(SCENES) flow/eco_tc7.tcl flow/eco_route.tcl flow/pin_touches.py flow/eco_cone.py $(ECO_FLOW)/1_synth.v \
+$(ECO_HASHES)/patch.sha: $(OPEN) $(SCENES) flow/eco_tc7.tcl flow/eco_route.tcl flow/eco_cone.py $(ECO_FLOW)/1_synth.v \
                          $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef FORCE
 	$(digest)
 
@@ -62,8 +62,6 @@ $(ECO_FLOW)/1_synth.v: $(ECO_HASHES)/synth.sha
 	$(call run,1_synth,env FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c flow/synth.tcl)
 
 $(ECO_FLOW)/6_eco.odb: $(ECO_HASHES)/patch.sha
-	$(call run,6_eco_touches,$(PYROAD) flow/pin_touches.py \
-	  $(BUILD)/6_eco.odb $(ECO_FLOW)/reports/pin_touches_base.txt)
 	$(call run,6_eco,env FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(BUILD) $(OPENROAD) flow/eco_tc7.tcl)
 
 $(ECO_FLOW)/6_eco.spef: $(ECO_FLOW)/6_eco.odb

@@ -41,7 +41,7 @@ $(HASHES)/grt.sha: $(OPEN) $(SCENES) flow/global_route.tcl $(BUILD)/5_cts.odb FO
 $(HASHES)/route.sha: $(OPEN) flow/route.tcl $(BUILD)/6_1_grt.odb FORCE
 	$(digest)
 
-$(HASHES)/eco.sha: $(OPEN) $(SCENES) flow/eco.tcl flow/eco_route.tcl flow/pin_touches.py $(BUILD)/6_route.odb $(BUILD)/6_route.spef FORCE
+$(HASHES)/eco.sha: $(OPEN) $(SCENES) flow/eco.tcl flow/eco_route.tcl $(BUILD)/6_route.odb $(BUILD)/6_route.spef FORCE
 	$(digest)
 
 $(HASHES)/final.sha: $(OPEN) $(SCENES) flow/final.tcl $(BUILD)/6_eco.odb FORCE
@@ -79,8 +79,6 @@ $(BUILD)/6_route.spef: $(BUILD)/6_route.odb
 
 # Timing repair on extracted wires, routed again where cells changed
 $(BUILD)/6_eco.odb: $(HASHES)/eco.sha
-	$(call run,6_eco_touches,$(PYROAD) flow/pin_touches.py \
-	  $(BUILD)/6_route.odb $(BUILD)/reports/pin_touches_route.txt)
 	$(call run,6_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/6_final.odb: $(HASHES)/final.sha

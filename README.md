@@ -126,7 +126,7 @@ command `signoff`, which judges every result.
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock tree, scan chains rebuilt along the tree, and repair; global route with repair; detailed route and its SPEF |
 | `make final`, `make views` | fill, final database, DEF, netlist, SPEF, GDS and layout picture; block LEF and one Liberty view per corner |
-| `make eco` | timing repair on the routed database's SPEF and incremental route of the changed nets; `make final` takes its database |
+| `make eco` | hold repair on the routed database's SPEF, incremental global route of the changed nets and a detailed route of every net from the global route; `make final` takes its database |
 | `make eco-source`, `make eco-tc7` | the ECO revision's patched RTL and bench under `build/eco/`; the class-7 ECO on the routed base, to its own final database and GDS |
 | `make signoff` | both revisions to GDS, then `signoff run` and the project's own checks on each final database (`make signoff-base` and `make signoff-eco` for one revision) |
 | `make function-checks` | `signoff run --only lock,design,bench,coverage,mutants` |
