@@ -17,6 +17,10 @@ if {[info exists ::env(ECO_START)]} {
 }
 
 read_db $base/$start.odb
+
+# The detailed route takes most of the stage, so it gets most of the cores.
+set_thread_count 12
+
 source flow/scenes.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
