@@ -420,8 +420,13 @@ class Planner:
             stack.pop()
         return self.cost[net][0]
 
-    def build(self, net, scope):
-        """Returns the database net, existing or new, for a patched net."""
+    def build(self, net):
+        """Returns the database net, existing or new, for a patched net.
+
+        New cells and nets take flat names with one prefix. The padding
+        command of the legalization finds cells by name, and it matches
+        no name with the escaped brackets of the hierarchical ones.
+        """
         if net in self.nets:
             return self.nets[net]
         self.price(net)
@@ -432,25 +437,24 @@ class Planner:
             return self.nets[net]
         if how == "invert":
             source = self.match(~signature & MASK)
-            output = ("new", f"{scope}.eco_net_{len(self.cells)}")
+            output = ("new", f"eco_tc7_net_{len(self.cells)}")
             master = "INVx1_ASAP7_75t_L"
-            self.cells.append((f"{scope}.eco_{len(self.cells)}", master,
+            self.cells.append((f"eco_tc7_{len(self.cells)}", master,
                                {"A": ("old", source), "Y": output}, "inverter"))
             self.nets[net] = output
             return output
         name, _ = self.patched.driver[net]
         master, pins = self.patched.netlist.instances[name]
         cell = self.patched.cells[master]
-        cell_scope = name.rsplit(".", 1)[0] if "." in name else scope
         connections = {}
         for pin in cell.inputs:
             if pin in pins:
-                connections[pin] = self.build(pins[pin], cell_scope)
+                connections[pin] = self.build(pins[pin])
         index = len(self.cells)
         for pin in cell.outputs:
             if pin in pins:
-                connections[pin] = ("new", f"{cell_scope}.eco_net_{index}_{pin}")
-        self.cells.append((f"{cell_scope}.eco_{index}", master, connections, name))
+                connections[pin] = ("new", f"eco_tc7_net_{index}_{pin}")
+        self.cells.append((f"eco_tc7_{index}", master, connections, name))
         self.nets[net] = connections[self.patched.driver[net][1]]
         for pin in cell.outputs:
             if pin in pins:
@@ -545,8 +549,7 @@ def main():
             sys.exit(f"eco_cone: {point} is not a register pin of the database")
         planner.target = database.netlist.locations[register]
         first = len(planner.cells)
-        kind, net = planner.build(patched.netlist.instances[register][1][pin],
-                                  register.rsplit(".", 1)[0])
+        kind, net = planner.build(patched.netlist.instances[register][1][pin])
         reconnected.append(database.netlist.instances[register][1][pin])
         if kind == "old":
             added_loads[net] += 1

@@ -103,3 +103,41 @@ markers after 1 h 30 min. The second iteration was then killed when the
 machine ran out of memory, so the route was not finished on that database, and
 the marker count, time and slack at the end were measured on the fourth
 pass instead (record Fourth pass from the clock tree to sign-off).
+
+Route from the global route
+===========================
+
+On the fourth pass the listing cleared the first iteration's windows, and
+the third iteration stopped with DRT-1231 at a scan input that the listing
+had not named (record Fourth pass from the clock tree to sign-off). Taking
+the windows of every iteration and every pin with shapes on two layers
+would have listed 6,242 nets. The log also showed that the incremental
+route was no cheaper than a full one. Its first iteration checked every
+window of the die and took 32 min on 14 threads, against 28 min for the
+first iteration of a route from guides alone.
+
+The ECO stage therefore removes the wires of every signal and clock net
+after the incremental global route, and the router routes the whole block
+from its guides, as the route stage does. No route from guides alone has
+stopped with DRT-1231 in four passes. The pin listing and the retry on a
+stopping pin are gone. Because every wire changes, hold is repaired to an
+8 ps margin on the routed SPEF instead of 3 ps.
+
+.. table:: ECO stage on the fourth pass's routed database
+
+   ================================ ====================== ==========================
+   Figure                           Incremental route      Route from guides
+   ================================ ====================== ==========================
+   hold margin                      3 ps                   8 ps
+   buffers added                    20                     358
+   nets without wires at the start  490                    55,226
+   router iterations                2, stopped in the 3rd  5
+   markers at the end               stopped (DRT-1231)     0
+   detailed route time, 14 threads  over 1 h, not finished 1 h 58 min
+   worst hold after the route       -                      +4.1 ps (func FF)
+   ================================ ====================== ==========================
+
+The cost is a full detailed route, about two hours on 14 threads, in each
+ECO stage. With the new wires the worst func FF hold fell from the 8 ps
+target to +4.1 ps, which the margin covered.
+

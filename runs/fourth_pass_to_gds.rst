@@ -112,10 +112,50 @@ read the pin from the stage's log. And the base revision's hold should be
 closed before detailed routing, so that its ECO stage has nothing to route:
 the misses left are at most 1.9 ps (below).
 
-Sign-off
-========
+ECO stage routed from the global route
+======================================
 
-Because the ECO stage failed, the final stage was run by hand on the routed
+Commit 4fad1e3 changed the ECO stage in two ways. Every signal and clock wire
+is removed after the incremental global route, so that the router starts
+from guides alone, as the route stage does. And hold is repaired to an 8 ps
+margin on the routed SPEF, the margin of the global-route stage, because the
+new wires move the slack again. On the fourth pass's routed database, 264
+endpoints lay under that margin, most of them at func FF on SRAM data inputs,
+and the repair added 358 ``BUFx2_ASAP7_75t_L`` buffers (counted by comparing
+the two databases). Legalization moved no other cell, and the new cells
+moved 1.7 um at most. 711 nets were routed globally again, and the wires of
+55,226 nets were removed.
+
+.. table:: ECO route markers by iteration, route from the global route
+
+   ========= ====== ===== ===== === ===
+   Iteration 0      1     2     3   4
+   ========= ====== ===== ===== === ===
+   Markers   17,726 2,279 1,614 49  0
+   ========= ====== ===== ===== === ===
+
+The route took 1 h 58 min on 14 threads, with a peak of 28.6 GB, and ended
+with no marker and no antenna violation. The stage took 2 h 14 min in all.
+The block has 413,223 um of wire and 627,875 vias.
+
+.. table:: Worst slack of the ECO stage by scene (setup / hold, ps)
+
+   ======================= =============== =============== =============== ===============
+   Wires                   func SS         func FF         shift SS        shift FF
+   ======================= =============== =============== =============== ===============
+   routed, before repair   +136.0 / -5.6   +364.7 / -1.4   +66.4 / -1.5    +317.1 / +1.1
+   routed again            +133.8 / +8.2   +362.6 / +4.1   +66.6 / +12.1   +318.0 / +7.4
+   ======================= =============== =============== =============== ===============
+
+The new route moved the worst func FF hold from the 8 ps target to +4.1 ps,
+so the margin was needed. Hold buffers now number 1,652 in all (1,018 at the
+tree, 276 at global route and 358 in the ECO stage), against the aim of
+2,000.
+
+Layout checks before the new ECO stage
+======================================
+
+Before the ECO stage was changed, the final stage was run by hand on the routed
 database (``flow/final.tcl`` with the routed database as its input, in a
 folder of its own), and the command checked it with ``signoff run --only
 clocks,slack,electrical,ir -j 8`` and ``signoff run --only
