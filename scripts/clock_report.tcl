@@ -29,11 +29,16 @@ if {[info exists ::env(CLOCK_SKEW_PERCENT)]} {
 # Register clock arrivals
 # ------------------------------------------------------------------------------
 
-# Late rising arrival at every register clock pin, in ps
-proc arrivals {clock scene} {
+# Late rising arrival at every register clock pin, in ps. The SRAM clock
+# pins hang higher up the tree on purpose, so they are kept apart.
+proc arrivals {clock scene kind} {
   sta::find_requireds
   set times {}
   foreach pin [all_registers -clock $clock -clock_pins] {
+    set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+    if {$macro != ($kind eq "macros")} {
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -58,7 +63,7 @@ set failures 0
 foreach clock {clk ring_clk} {
   set limit [expr {$skew_percent / 100.0 * [get_property [get_clocks $clock] period]}]
   foreach scene {ss ff} {
-    set times [arrivals $clock $scene]
+    set times [arrivals $clock $scene registers]
     if {![llength $times]} {
       error "$clock reaches no register at $scene"
     }
@@ -70,6 +75,14 @@ foreach clock {clk ring_clk} {
       $clock $scene [llength $times] $low $mean $high $skew $limit]
     if {$skew > $limit} {
       incr failures
+    }
+
+    # SRAM clock pins, given for reference against the register mean
+    set times [arrivals $clock $scene macros]
+    if {[llength $times]} {
+      puts $handle [format "%-9s %-6s %8d %9.1f %9s %9.1f %8s %8s" \
+        "$clock SRAM" $scene [llength $times] [tcl::mathfunc::min {*}$times] - \
+        [tcl::mathfunc::max {*}$times] - -]
     }
   }
 }

@@ -11,89 +11,85 @@ to egress. The block is one flat level in ASAP7 with 17 SRAM macros and about
 
 ![Routed Torne-ATS, M2 blue, M3 green, M4 red](runs/layout.png)
 
-The picture shows the routed block of the fourth pass from its GDS (commit
-423d14c, routed database finished by hand without the ECO stage, drawn by
+The picture shows the final base revision from its GDS (run below, drawn by
 `flow/layout_picture.py`), 223 um wide, with the signal metals M2 to M4. The
 macros have no layout of their own in the kit, so they are the black
 rectangles in the north and south rows.
 
-The design is not signed off. The last whole sign-off run (second pass,
-inputs of 8670efd) failed IR drop, clock slew, port buffers and hold. The
-third pass (commits cd006b5 to 1300811) changed the flow at each of those
-causes and routed with no router violation, but its ECO stage stopped with
-a router error (DRT-1231). The layout checks of the command, run once on its
-routed database without a whole run, passed IR drop, port buffers, DRC, LVS
-and routing, and missed clock slew (60.8 ps against 60 on 5 pins) and hold
-(-10.6 ps on 3 endpoints). Every open item is listed in `signoff/pending`.
+## Status
 
-The fourth pass (commits 660c706 to 423d14c) reruns the third from the clock
-tree. It cuts the oversized `ring_clk` leaves that carried the slew miss,
-hangs the SRAM clock buffers one level higher (1,294 hold buffers in all,
-against 2,188), and clears the pins that stopped the ECO route in its first
-iteration. It routes with no router violation. Its ECO stage repaired hold
-with 20 buffers, but its route stopped with DRT-1231 at another pin in its
-third iteration, so the layout checks of the command were run once more on
-the routed database itself: clock slew (33.7 ps), port skew (22.6 ps), IR
-drop, port buffers and setup pass, and hold misses by 1.9 ps at SS on one
-endpoint and by 1.4 ps at FF on three (record Fourth pass from the clock
-tree to sign-off). DRC, LVS and routing pass there too.
+The base revision `torne_ats` is signed off. `make signoff-base
+SIGNOFF_FLAGS=--record` on commit 950c7d6, with the last row of
+`signoff/pending` removed as in the commit that follows it, gave SIGNOFF
+PASS. 28 checks passed, and frozen, antenna, rebuilt, levels, faults and
+record did not apply. The run renewed `runs/signoff.csv`. The build folder
+held the fourth pass up to its routed database, and make kept those stages
+because the content of their inputs had not changed since commit 660c706.
+The ECO stage (commit 4fad1e3), the final stage, the GDS and the views ran
+in that make. A whole `make signoff` from an empty build folder was not run.
 
-The third and fourth passes change the flow as follows (run records in
-`runs/`):
+In the same make the project's clock report failed, because it counted the
+17 SRAM clock pins, which hang higher up the tree on purpose, as register
+sinks (84.4 ps of skew at SS). It now gives them apart, and on the final
+database it reads 34.4 ps of register skew at SS against 62.5 ps. The
+four-state check and its counter-test, the floorplan and scan target check
+on the placed and final databases, the clock report and the scan shift
+through all 16 chains of the final netlist (17 of 17 checks) pass.
+`signoff/pending` is empty and has been removed.
+
+The ECO revision `torne_ats-eco` is not signed off yet. Its stage (`make
+eco-tc7`) runs on the signed-off base.
+
+The fourth pass (run record Fourth pass from the clock tree to sign-off)
+and its ECO stage (run record Incremental route of the ECO stage) closed
+the last misses of the earlier passes:
 
 - Each SRAM clock pin has its own clock buffer, hung on the balanced tree
   three levels above its nearest register leaf, so no leaf carries a macro.
-- `ring_clk` leaves of more than 16 registers are cut in two.
+- `ring_clk` leaves of more than 16 registers are cut in two, which brought
+  clock slew from 60.8 ps to 33.4 ps.
 - The scan chains are rebuilt along the clock tree, leaf by leaf. Hold
-  endpoints before repair fell from 4,436 to 487 and hold buffers from 7,610
-  to 1,294.
+  endpoints before repair fell from 4,436 to 487, and hold buffers number
+  1,652 in all (1,018 at the tree, 276 at global route and 358 in the ECO
+  stage).
 - Every signal port has a buffer at its pin.
-- The grid has M7 straps at 10.8 um and M5 straps at 2.16 um over the macros.
-  A proxy of the drop analysis read 2.13% on VDD where the old grid read
-  3.42%.
-- Global route repairs hold with an 8 ps margin, and the ECO stage repairs
-  the rest on the routed SPEF and routes the changed nets again, with the
-  nets whose wires would stop the router.
+- The grid has M7 straps at 10.8 um and M5 straps at 2.16 um over the
+  macros, which brought the static drop from 3.44% to 2.20%.
+- Global route repairs hold with an 8 ps margin. The ECO stage repairs hold
+  on the routed SPEF with another 8 ps margin and then routes every net
+  again from the global route (1 h 58 min on 14 threads, 0 markers),
+  because an incremental route with the old wires in place stopped with a
+  router error (DRT-1231) on three passes.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the latest
-measurement, with the commit and run that produced it. The second pass ran
-on the inputs of commit 8670efd before it was made, and later commits change
-no input of its stages up to the final database. Sign-off figures come from
-`make signoff SIGNOFF_FLAGS=--record` on that database (recorded in
-`runs/signoff.csv`). The third pass's figures named "layout checks before
-the ECO stage" come from `signoff run --only
-ir,clocks,electrical,slack,drc,lvs,routing` on its routed database, finished
-by hand with `flow/final.tcl` (record Third pass from the power grid to GDS),
-and were not recorded. The fourth pass's figures named "layout checks of the
-routed database" come from `signoff run --only clocks,slack,electrical,ir`
-and `--only drc,lvs,routing,antenna` on its routed database, finished the
-same way (record Fourth pass from the clock tree to sign-off), and were not
-recorded either. Figures that rest on the typical-only SRAM views are
-estimates.
+The table gives each target of the specification against the signed-off
+base revision. Unless a row says otherwise, figures come from the whole
+sign-off run `make signoff-base SIGNOFF_FLAGS=--record` on 950c7d6+ (the
+run above, recorded in `runs/signoff.csv`). Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | fourth pass: WNS +136.0 ps func, +68.0 ps shift, TNS 0 (TT +316.4 ps, FF +362.2 ps); third pass: WNS +136.2 ps func, +58.3 ps shift, TNS 0 (TT +307.3 ps, FF +359.1 ps); second pass +164.7 and +66.8 ps; estimates, SRAM paths on typical views | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Hold at every corner, 10 ps uncertainty | >= 0 | fourth pass: -1.9 ps at SS (1 endpoint, from `scan_in[7]`), TT met, -1.4 ps at FF (3 endpoints, ring 0 SRAM inputs), without the ECO stage, whose route stopped (DRT-1231); third pass: -10.6 ps at SS (3 endpoints), -4.3 ps at TT, -1.9 ps at FF, from `scan_in[5]`; the ECO stage repairs them but its route stopped (DRT-1231); second pass -8.8, -2.2 and -5.1 ps | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Clock skew, clk | 5% of the period at port registers | fourth pass: port skew 22.6 ps at SS, 40.0 ps over all sinks; third pass: port skew 23.9 ps at SS (second pass 22.8 ps, 54.0 ps over all sinks) | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Clock slew | <= 60 ps | fourth pass: 33.7 ps at TT, no pin over; third pass: 60.8 ps at TT on 5 of 9,841 clock pins (a `ring_clk` leaf); second pass 88.7 ps on 20 | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Ring clock | 10 ns | setup met at every corner | 8670efd, second pass, `make signoff` |
-| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 6c9f576, bench `+test=workload` |
-| Enqueue latency, uncontended | <= 10 cycles | 8 | 6c9f576, bench `+test=latency` |
-| Release latency, uncontended | <= 9 cycles | 8 | 6c9f576, bench `+test=latency` |
-| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches | 6c9f576, `make function-checks` |
-| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells); 61,190 placed after repair in the second pass, 51,224 placed before the tree in the third | 8670efd, second pass, `make signoff`; cd006b5, third pass, `flow/place.tcl` |
-| Utilization | 56% | 56.3% placed with scan, 59.9% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl` and `make signoff` |
-| Outline | about 3:2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um | 8670efd, `scripts/check_floorplan.tcl` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +133.8 ps func, +68.0 ps shift, TNS 0 (TT +313.0 ps, FF +363.0 ps); estimates, SRAM paths on typical views | 950c7d6+, `make signoff-base` |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +13.1 ps at SS, +13.9 ps at TT, +4.1 ps at FF | 950c7d6+, `make signoff-base` |
+| Clock skew, clk | 5% of the period at port registers | port skew 22.6 ps at SS, 39.7 ps over the tree; register skew 34.4 ps at SS by `scripts/clock_report.tcl` (placement wire estimate) | 950c7d6+, `make signoff-base`; the landing commit, `make clock-report` on the final database |
+| Clock slew | <= 60 ps | 33.4 ps at TT | 950c7d6+, `make signoff-base` |
+| Ring clock | 10 ns | setup and hold met at every corner | 950c7d6+, `make signoff-base` |
+| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 950c7d6+, `make signoff-base` (bench) |
+| Enqueue latency, uncontended | <= 10 cycles | 8 | 950c7d6+, `make signoff-base` (bench) |
+| Release latency, uncontended | <= 9 cycles | 8 | 950c7d6+, `make signoff-base` (bench) |
+| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | 950c7d6+, `make signoff-base` |
+| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,331 placed in the final database | 950c7d6+, `make signoff-base` |
+| Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; 950c7d6+, `make signoff-base` |
+| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | 950c7d6+, `make signoff-base` |
 | SLVT share | <= 35% of cells | 18.1% placed | 8670efd, `flow/place.tcl` |
-| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass (second pass); the third pass buffers all 335 signal ports and passes the port buffer rule | 8670efd, second pass, `make signoff`; 1300811, third pass, layout checks before the ECO stage |
-| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, no router violation; 413,179 um of wire in the second pass, 415,091 um in the third | 8670efd, second pass, `make signoff`; 1300811, third pass, `flow/route.tcl` |
-| Power, workload at TT | - | 118.9 mW, 100.7 mW of it in the macros (estimate) | 8670efd, second pass, `make signoff` |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | fourth pass: 2.15% VDD, 2.20% VSS; third pass: 2.15% VDD, 2.21% VSS at the workload's power (estimate, typical-only SRAM views); second pass 3.44% and 3.45% | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| DRC, LVS | clean | 0 DRC violations, LVS passes, in the second, third and fourth passes | 423d14c, fourth pass, layout checks of the routed database; 1300811, third pass, layout checks before the ECO stage; 8670efd, second pass, `make signoff` |
-| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 648 to 649 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8670efd, second pass, `make scan-check` on the final database |
+| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | 950c7d6+, `make signoff-base` |
+| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,224 um of wire, 627,875 vias | 950c7d6+, `make signoff-base` |
+| Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | 950c7d6+, `make signoff-base` |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | 950c7d6+, `make signoff-base` |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 950c7d6+, `make signoff-base` |
+| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | the landing commit, `make scan-check` on the final database |
 
 ## RTL freeze
 
