@@ -25,52 +25,62 @@ revision ``torne_ats-eco`` adds the traffic-class-7 override of section 11.
 Both keep the module name ``torne_ats``, so the chip instantiates either one
 in the same way.
 
-Neither revision is signed off yet. Layout figures of the base revision come
-from the third pass (commit 1300811, run record Third pass from the power grid
-to GDS). Its routed database was taken through the final stage by hand,
-before the ECO stage, and the figures are read from that final database, from
-the layout checks that the sign-off command ran on it, or from the hand-off
-views written from it, as stated with each figure. The ECO revision has no
-database yet. Where no figure exists, the table row is given with the figure
-left out, and the figure is filled from the release run.
+The base revision is built by the flow from the inputs of commit 4fad1e3.
+Its final database is the fourth pass, with the clock tree of commit 660c706
+(run record Fourth pass from the clock tree to sign-off), finished by the ECO
+stage. That stage repaired hold on the routed parasitics to an 8 ps margin
+with 358 buffers and then routed every net again from the global route,
+ending with no violation (run record Incremental route of the ECO stage). The
+figures of the base revision are read from that final database or taken from
+the whole sign-off run of the base revision, as stated with each figure.
+
+The whole sign-off run of the base revision gave SIGNOFF PASS, and the base
+revision is signed off. The project's own checks on its final database pass
+too: the four-state check after reset, the floorplan checks of the placed and
+the final database, the clock report (section 3) and the shift simulation
+through all 16 chains (section 9). The ECO revision has no final database yet. Its
+table rows are given with the figure left out, and its figures are filled
+from the release run.
 
 1.1 Figures
 -----------
 
-The main figures of the block are listed below. Timing, clock, drop and layout
-figures of the third pass come from the layout checks that the sign-off
-command ran on its routed database, and the cell figures are read from its
-final database. Figures that rest on the typical-only SRAM views are estimates.
+The main figures of the block are listed below. Timing, clock, drop, power
+and layout check figures of the base revision come from its whole sign-off
+run, and the cell figures are read from its final database. Figures that rest
+on the typical-only SRAM views are estimates, as noted with each.
 
 .. table:: Block figures
 
-   ================================= ===================== ======================= ===================== ============
-   Figure                            Limit                 Base, third pass        Base, fourth pass     ECO revision
-   ================================= ===================== ======================= ===================== ============
-   setup slack, func, SS             >= 0                  +136.2 ps               +136.0 ps
-   setup slack, shift, SS            >= 0                  +58.3 ps                +68.0 ps
-   hold slack, SS, TT, FF            >= 0                  -10.6, -4.3, -1.9 ps    -1.9, +0.1, -1.4 ps
-   clock slew at TT                  <= 60 ps              60.8 ps on 5 pins       33.7 ps
-   port register skew, SS            5% of the period      23.9 ps                 22.6 ps
-   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.21%            2.15%, 2.20%
-   power, workload run, TT
-   DRC, LVS                          clean                 clean                   clean
-   standard cells                    about 50,000          55,863 and 4,801 taps
-   SLVT share                        <= 35% of cells       17.2%
-   utilization                       56% at RTL freeze     58.5%
-   signal wire                                             413,560 um
-   ================================= ===================== ======================= ===================== ============
+   ================================= ===================== ======================= ============
+   Figure                            Limit                 Base                    ECO revision
+   ================================= ===================== ======================= ============
+   setup slack, func, SS             >= 0                  +133.8 ps
+   setup slack, shift, SS            >= 0                  +68.0 ps
+   hold slack, SS, TT, FF            >= 0                  +13.1, +13.9, +4.1 ps
+   clock slew at TT                  <= 60 ps              33.4 ps
+   port register skew, SS            5% of the period      22.6 ps
+   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.20%, estimate
+   power, workload run, TT                                 118.4 mW, estimate
+   DRC, LVS                          clean                 clean
+   standard cells                    about 50,000          55,331 and 4,801 taps
+   SLVT share                        <= 35% of cells       17.4%
+   utilization                       56% at RTL freeze     58.4%
+   signal wire                                             413,224 um
+   ================================= ===================== ======================= ============
 
-The fourth pass (commit 423d14c, run record Fourth pass from the clock tree
-to sign-off) reran the third from the clock tree, and its figures come from
-the layout checks that the sign-off command ran on its routed database,
-finished by hand without the ECO stage. Its cell figures were not read, and
-the rest of this document gives the third pass's figures. The hold misses of
-the fourth pass run from ``scan_in[7]`` into a scan input at SS and from
-ring 0's write buffer into its SRAM at FF. They are left to the timing repair
-stage after routing (``make eco``), whose route stopped with a router error
-in both passes. The power of the base revision and every figure of the ECO
-revision are filled from the release run.
+The worst setup path of the functional mode at SS runs from the read index of
+the descriptor FIFO into the enable of an entry's clock gate, as in the
+earlier passes. In the shift mode the worst runs from ``rst_n``, which passes
+its synchronizer in that mode, to ``rel1_valid``. The worst hold path at FF
+ends at a data input of ring 6's SRAM, so the FF hold figure is an estimate
+as well. The port register skew is the largest distance of the clock arrival
+at any of the 313 registers on port paths of ``clk`` from the mean arrival of
+section 3. Over all 9,730 registers of ``clk`` the arrivals spread over
+39.7 ps at SS. The DRC deck of the command ran on 74 of the die's 368
+windows, as in every run, and found no marker outside the 17 rules that stock
+blocks break too. The SLVT share counts SLVT cells among the standard cells
+without taps and fill.
 
 2 Position in the switch
 ========================
@@ -132,24 +142,34 @@ The port budgets of section 5 are set against the mean clock arrival at the
 registers inside the block. The chip clock tree must deliver each clock to the
 neighbours' registers with the same latency as to those registers, or the
 difference must be taken out of the neighbours' budgets. The mean arrivals of
-the third pass, from the layout checks of the sign-off command, are listed
-below. Each is counted from the clock edge at the input of the assumed port
-driver (section 5.1), whose delay it includes, to the registers' clock pins,
-midway between early and late. They are the same in both modes.
+the base revision, from its whole sign-off run, are listed below. Each is
+counted from the clock edge at the input of the assumed port driver
+(section 5.1), whose delay it includes, to the registers' clock pins, midway
+between early and late. They are the same in both modes.
 
-.. table:: Mean register clock arrival, third pass
+.. table:: Mean register clock arrival, base revision
 
    ============ ========== ========== ==========
    Clock        SS         TT         FF
    ============ ========== ========== ==========
-   ``clk``      352.5 ps   266.7 ps   219.2 ps
-   ``ring_clk`` 77.2 ps    60.0 ps    50.7 ps
+   ``clk``      354.6 ps   268.1 ps   220.2 ps
+   ``ring_clk`` 80.4 ps    63.0 ps    53.7 ps
    ============ ========== ========== ==========
 
 The session that writes the functional hand-off SDC (section 10.5) measures
 the same figures and prints them at the head of the file. In the shift mode
 OpenSTA does not clock the registers behind the clock gates, so the shift SDC
-prints a mean of ``clk`` without them (351.3, 267.5 and 220.9 ps).
+prints a mean of ``clk`` without them. On the final database and its SPEF,
+with the shift constraints read in OpenROAD one corner at a time, that mean
+is 355.8, 270.5 and 223.1 ps at SS, TT and FF.
+
+The project's clock report (``make clock-report``) estimates the wires from
+placement and keeps the 17 SRAM clock pins apart, because they are clocked
+ahead of the registers on purpose (run record Fourth pass from the clock tree
+to sign-off). On the final database it reads 34.4 ps of register skew at SS
+and 27.9 ps at FF against its limit of 62.5 ps (5% of the period), with the
+SRAM clock pins between 345.0 and 396.5 ps at SS. The sign-off command, on
+the extracted parasitics, measured the 39.7 ps of section 1.1.
 
 The ECO revision keeps the clock tree of the base revision, so its arrivals can
 differ only through the few cells and wires that it changes. Its figures are
@@ -215,29 +235,31 @@ minimum external delay is 0 on all ports. The block meets hold for inputs that
 change at the clock edge, and its outputs are held only up to that edge. A
 neighbour with a hold requirement at its inputs must cover it on its side.
 
-The worst slack of each interface in the third pass is listed below, in the
-functional mode, setup at SS and hold at FF, where each is smallest. It was
-measured in OpenSTA from the hand-off netlist, SPEF and SDC of the base
-revision (section 10), which reproduce the final stage's own setup and hold
-slack of the block to within 0.6 ps.
+The worst slack of each interface of the base revision is listed below, in
+the functional mode, setup at SS and hold at FF, where each is smallest. It
+is taken from the endpoint slacks of the whole sign-off run of the base
+revision, on the final database and its SPEF. For the inputs it was checked
+in OpenROAD on the same database, SPEF and functional constraints, with the
+worst path from each group of input ports, which gave the same figures.
 
-.. table:: Worst port slack, third pass
+.. table:: Worst port slack, base revision
 
    ====================================== ============ ============
    Ports                                  Setup, SS    Hold, FF
    ====================================== ============ ============
-   ``desc_valid``, ``desc_data``,         +312.7 ps    +16.4 ps
+   ``desc_valid``, ``desc_data``,         +296.3 ps    +12.5 ps
    ``time_now``
-   ``desc_ready``                         +420.6 ps    +68.2 ps
-   ``relg_ready``                         +355.5 ps    +5.1 ps
-   ``relg_valid``, ``relg_data``          +217.7 ps    +45.9 ps
-   ``drop_valid``, ``drop_pointer``       +326.5 ps    +56.0 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,533.5 ps  +19.9 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,665.8 ps  +48.3 ps
+   ``desc_ready``                         +412.5 ps    +70.4 ps
+   ``relg_ready``                         +357.6 ps    +13.3 ps
+   ``relg_valid``, ``relg_data``          +228.5 ps    +45.0 ps
+   ``drop_valid``, ``drop_pointer``       +332.0 ps    +56.1 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,527.9 ps  +12.7 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,687.8 ps  +36.5 ps
    ====================================== ============ ============
 
-The tightest output is ``rel0_valid``, whose 625 ps output delay leaves the
-least room. The port slack of the ECO revision is filled from the release run.
+The tightest output is ``rel3_valid``, on its path from the synchronized core
+reset register, because the 625 ps output delay leaves the least room. The
+port slack of the ECO revision is filled from the release run.
 
 5.2 Descriptor handshake
 ------------------------
@@ -273,9 +295,10 @@ on in every cycle.
 
 The outline is sized by ``flow/floorplan.tcl`` from the scan-replaced netlist
 to 56% utilization with the macros counted, at a core aspect of 3:2. The
-figures read from the final database of the third pass are listed below.
+figures read from the final database of the base revision are listed below.
+The die, the core and the macros are the same as in the third pass.
 
-.. table:: Outline, third pass
+.. table:: Outline, base revision
 
    ====================== ================================================
    Item                   Value
@@ -284,19 +307,21 @@ figures read from the final database of the third pass are listed below.
    core                   218.754 x 146.070 um, origin (2.160, 2.160) um
    core margin            2.160 um on each side
    core aspect            1.498
-   standard cells         55,863 and 4,801 taps, 8,908 um2 together
+   standard cells         55,331 and 4,801 taps, 8,870 um2 together
    macros                 17, 9,785 um2
-   utilization            58.5% of the core, macros counted
+   utilization            58.4% of the core, macros counted
    ====================== ================================================
 
 Fill cells are not counted. The clock tree and the port and hold buffers raise
-the utilization above the 56% of the floorplan.
+the utilization above the 56% of the floorplan. The final database holds 532
+cells fewer than the third pass. Its rebuilt clock tree took 879 fewer hold
+buffers, and its ECO stage added 358.
 
 The macros stand in two rows against the north and south core edges, as the
-Torne-ATS specification, section 10.2, describes. Their extents are listed
-below.
+Torne-ATS specification, section 10.2, describes. Their extents in the final
+database are listed below.
 
-.. table:: Macro rows, third pass
+.. table:: Macro rows, base revision
 
    ====== ========================================= ====================== ======================
    Row    Macros from west to east                  x span                 y span
@@ -316,10 +341,11 @@ and the pin placer packs its pins near the cells that they serve, as close as
 two tracks (0.096 um) apart. Pins on the west and east edges are on M4 and
 those on the north and south edges on M5, and each pin shape is 0.084 um deep
 and 0.024 um wide. The bands follow from the macro positions by the rules of
-the floorplan script. The bands and the placed positions in die coordinates
-are listed below.
+the floorplan script. The bands and the placed positions in die coordinates,
+read from the final database of the base revision, are listed below. Every
+pin lies where it lay in the third pass.
 
-.. table:: Pins by edge, third pass
+.. table:: Pins by edge, base revision
 
    ====== ===== ===== ========================= ============================ ======================================
    Edge   Layer Pins  Interface                 Band allowed                 Placed at
@@ -338,9 +364,8 @@ are listed below.
                       ``scan_out``
    ====== ===== ===== ========================= ============================ ======================================
 
-The pins are placed by the floorplan stage on each run of the flow, and
-their positions within the bands can change until the base revision is signed
-off. The block LEF of each revision gives the positions that hold for it. The
+The pins are placed by the floorplan stage on each run of the flow. The block
+LEF of each revision gives the positions that hold for it. The
 ECO revision keeps the pins of the base revision, because its sign-off holds
 the outline, the pins, their order and the ports frozen against the routed
 base.
@@ -357,9 +382,10 @@ straps run across the whole core width and the M9 straps across its whole
 height, and they end at the core boundary, 2.16 um inside the die edge. On
 each layer a ``VSS`` strap and a ``VDD`` strap form a pair with 1.6 um between
 them, and the pairs repeat every 21.6 um. The straps read from the final
-database of the third pass are listed below.
+database of the base revision are listed below. They are the same as in the
+third pass.
 
-.. table:: Supply pins, third pass
+.. table:: Supply pins, base revision
 
    ===== =========== ======== ============== ============= =========================================
    Layer Direction   Width    Pitch per net  Straps        First strap centre
@@ -400,32 +426,53 @@ only bounds its share from above.
 The drop is judged at the typical corner (0.7 V, so 21 mV on each rail), with
 each instance's power over the testbench's workload run, 3 mW added for each
 SRAM macro, and the supply fed at the block's M9 pins. The figures of the
-third pass and the share they leave to the chip are listed below. They rest on
-the typical-only SRAM views and are estimates.
+base revision, from its whole sign-off run, and the share they leave to the
+chip are listed below. They rest on the typical-only SRAM views and are
+estimates.
 
 .. table:: Static drop and chip share
 
    ====== ==================== ====================== ====================
-   Rail   Block, third pass    Left to the chip grid  ECO revision
+   Rail   Block, base          Left to the chip grid  ECO revision
    ====== ==================== ====================== ====================
-   VDD    2.15%                0.85%
-   VSS    2.21%                0.79%
+   VDD    2.15% (15.0 mV)      0.85%
+   VSS    2.20% (15.4 mV)      0.80%
    ====== ==================== ====================== ====================
 
-The third pass's figures come from the layout checks of the sign-off command
-on its routed database. The share that binds the chip is the release run's,
-which also fills the ECO revision's column. For reference, the final stage's
-own analysis at SS (0.63 V), with the tool's default activity, read 4.17% on
-``VDD`` and 3.05% on ``VSS``. That analysis is not the judged figure.
+The worst drop of each rail lies at an SRAM of the north row, the group
+memory on ``VDD`` and bucket memory 3 on ``VSS``. The share that binds the
+chip is that of the revision in use, and the ECO revision's column is filled
+from the release run. For reference, the final stage's own analysis at SS
+(0.63 V), with the tool's default activity, read 3.62% on ``VDD`` and 2.99%
+on ``VSS`` for the base revision. That analysis is not the judged figure.
 
 7.3 Power
 ---------
 
-Each SRAM macro is counted at 3 mW, which gives 51 mW for the 17 macros. This
-figure is an assumption, made because the macros have only typical views,
-and is an estimate. The power of each revision over the workload run is
-filled from the release run, since the third pass's layout checks did not
-include the power check.
+The power of the base revision over the testbench's workload run at TT, from
+its whole sign-off run, is listed below. The activity is that of the 5,000 ns
+of the workload run in a simulation without cell delays, so glitch power is
+left out. Each SRAM macro is counted at the power of its typical Liberty
+view, and a further 3 mW per macro, 51 mW for the 17 macros, is added as the
+sign-off limits state. That 3 mW is an assumption, made because the macros
+have only typical views. The macro rows and the total are therefore
+estimates.
+
+.. table:: Power over the workload run, TT
+
+   ============================== ============ ============
+   Part                           Base         ECO revision
+   ============================== ============ ============
+   clock network                  8.4 mW
+   registers                      5.2 mW
+   combinational logic            4.1 mW
+   SRAM macros, Liberty views     49.7 mW
+   SRAM macros, 3 mW each         51.0 mW
+   total                          118.4 mW
+   ============================== ============ ============
+
+Leakage accounts for 2.4 mW of the total. The power of the ECO revision is
+filled from the release run.
 
 8 Routing layers
 ================
@@ -433,8 +480,12 @@ include the power check.
 Signals inside the block route on M1 to M7, and clock nets on M4 to M7. M8 and
 M9 carry only the supply straps. The chip reaches the signal pins on M4 and
 M5 from outside the block, and chip routes are not planned across it. The
-block LEF obstructs every layer over the whole outline. The third pass routed
-its signals on M2 to M7 with no router violation.
+block LEF obstructs every layer over the whole outline. In the final database
+of the base revision the wires lie on M2 to M7, and M1 carries only the vias
+down to the cell pins, as the routing check of the sign-off command found.
+The clock nets are guided on M4 to M7, but the final DEF holds 15,479 um of
+their 29,713 um of wire on M2 and M3. The last detailed route of the base
+revision ended with no violation.
 
 9 Scan
 ======
@@ -444,10 +495,11 @@ global placement and rebuilt along the clock tree once it stands. Chain *n*
 runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 are clocked by
 ``clk`` and chain 15 by ``ring_clk``. In functional operation ``scan_en`` and
 ``scan_mode`` must be held at 0. In the shift mode both are 1 and both clocks
-run at 10 ns. The chains of the third pass, traced through the final database
-from each ``scan_out`` pin back to its ``scan_in`` pin, are listed below.
+run at 10 ns. The chains of the base revision, traced through its final
+database from each ``scan_in`` pin to its ``scan_out`` pin, are listed below.
+They are the same as in the third pass.
 
-.. table:: Scan chains, third pass
+.. table:: Scan chains, base revision
 
    ============ ============ ========== =================================================
    Chains       Clock        Flops      Polarity
@@ -461,8 +513,8 @@ Every flop is an ``SDFHx1``, which has only an inverted output, and the chains
 hold buffers but no inverter, so a chain inverts when it holds an odd number
 of flops. The chain lengths and polarities change whenever the design is
 placed again, so the pattern tools must take them from the hand-off netlist of
-the revision in use. No shift simulation through the chains of the third
-pass is recorded, and its result is filled from the release run.
+the revision in use. The shift simulation through every chain of the base
+revision's final netlist (``make scan-check``) passes 17 of 17 checks.
 
 In the shift mode the scan inputs are timed for data launched up to 2 ns
 after the clock edge, and the scan outputs for data sampled up to 2 ns before
@@ -499,6 +551,10 @@ listed below.
    SDC       ``<revision>_func.sdc``,                    ``flow/views.tcl``, one session per mode
              ``<revision>_shift.sdc``
    ========= =========================================== ===================================================
+
+The views have not yet been written from the final database of the base
+revision. The checks of the views that this section reports were made on
+views written from the final database of the third pass.
 
 The corners of the views are those of the kit's cell libraries, as listed
 below. The SRAM macros have one typical view, which every corner uses with
@@ -584,9 +640,9 @@ no helper. The register is chosen against the mean arrival of every corner at
 once, so one file serves all three corners. In the functional file of the
 third pass it lies within 0.5 ps of each corner's mean. In the shift file it
 lies within 0.5 ps of the mean that OpenSTA sees in that mode, and within
-1.6 ps of the mean of section 3, because OpenSTA leaves out the gated
-registers (see below). The head of each file names the database it was resolved on and
-the mean arrivals that the session measured.
+1.6 ps of the mean over every register, because OpenSTA leaves out the gated
+registers (see below). The head of each file names the database it was
+resolved on and the mean arrivals that the session measured.
 
 The hand-off SDC holds the input drivers and output loads of section 5.1, the
 case analysis of its mode, the derates, the crossing bounds and the reset

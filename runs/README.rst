@@ -44,6 +44,7 @@ that decided something are listed after the table.
    fourth detailed route     660c706  route          +136.0    0         -5.6      0                 0      -
    fourth layout checks      423d14c  route          +136.0    0         -1.9      0                 0      -
    fourth ECO stage          4fad1e3  ECO route      +133.8    0         +4.1      0                 0      -
+   fourth sign-off           950c7d6+ final          +133.8    0         +4.1      0                 0      8,730
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:

@@ -152,6 +152,39 @@ so the margin was needed. Hold buffers now number 1,652 in all (1,018 at the
 tree, 276 at global route and 358 in the ECO stage), against the aim of
 2,000.
 
+Whole sign-off
+==============
+
+``make signoff-base SIGNOFF_FLAGS=--record`` on commit 950c7d6, with the
+last pending row removed, ran the final stage, the GDS, the views and the
+whole sign-off on the new ECO stage's database, and gave SIGNOFF PASS. 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record did
+not apply. The first attempt of the same run failed only because the
+pending row for hold no longer covered a failure, and it was stopped.
+
+.. table:: Main figures of the whole sign-off run
+
+   ============================ ==================== ======================
+   Figure                       Limit                Measured
+   ============================ ==================== ======================
+   setup, func SS / shift SS    >= 0                 +133.8 ps / +68.0 ps
+   hold, SS / TT / FF           >= 0                 +13.1 / +13.9 / +4.1 ps
+   clock slew at TT             <= 60 ps             33.4 ps
+   port skew at SS              5% of the period     22.6 ps
+   static drop, worse rail      <= 3%                2.20% (estimate)
+   power, workload at TT        -                    118.4 mW (estimate)
+   wire, vias                   -                    413,224 um, 627,875
+   DRC, LVS                     clean                clean
+   ============================ ==================== ======================
+
+The project's checks in the same make passed up to the clock report, which
+failed at 84.4 ps of skew at SS against 62.5 ps. The 17 SRAM clock pins were
+among its sinks, and they hang higher up the tree on purpose (345.0 to
+396.5 ps against a register mean of 410.2 ps). The report now gives them
+apart. Run again on the final database, it reads 34.4 ps of register skew
+at SS and 27.9 ps at FF, and the scan shift through all 16 chains of the
+final netlist passed 17 of 17 checks (commit 675b71b).
+
 Layout checks before the new ECO stage
 ======================================
 

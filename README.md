@@ -73,7 +73,7 @@ typical-only SRAM views are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +133.8 ps func, +68.0 ps shift, TNS 0 (TT +313.0 ps, FF +363.0 ps); estimates, SRAM paths on typical views | 950c7d6+, `make signoff-base` |
 | Hold at every corner, 10 ps uncertainty | >= 0 | +13.1 ps at SS, +13.9 ps at TT, +4.1 ps at FF | 950c7d6+, `make signoff-base` |
-| Clock skew, clk | 5% of the period at port registers | port skew 22.6 ps at SS, 39.7 ps over the tree; register skew 34.4 ps at SS by `scripts/clock_report.tcl` (placement wire estimate) | 950c7d6+, `make signoff-base`; the landing commit, `make clock-report` on the final database |
+| Clock skew, clk | 5% of the period at port registers | port skew 22.6 ps at SS, 39.7 ps over the tree; register skew 34.4 ps at SS by `scripts/clock_report.tcl` (placement wire estimate) | 950c7d6+, `make signoff-base`; 675b71b, `make clock-report` on the final database |
 | Clock slew | <= 60 ps | 33.4 ps at TT | 950c7d6+, `make signoff-base` |
 | Ring clock | 10 ns | setup and hold met at every corner | 950c7d6+, `make signoff-base` |
 | Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 950c7d6+, `make signoff-base` (bench) |
@@ -83,13 +83,13 @@ typical-only SRAM views are estimates.
 | Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,331 placed in the final database | 950c7d6+, `make signoff-base` |
 | Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; 950c7d6+, `make signoff-base` |
 | Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | 950c7d6+, `make signoff-base` |
-| SLVT share | <= 35% of cells | 18.1% placed | 8670efd, `flow/place.tcl` |
+| SLVT share | <= 35% of cells | 17.4% of the standard cells of the final database, taps and fill left out | 675b71b, OpenROAD read of the final database |
 | Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | 950c7d6+, `make signoff-base` |
 | Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,224 um of wire, 627,875 vias | 950c7d6+, `make signoff-base` |
 | Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | 950c7d6+, `make signoff-base` |
 | Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | 950c7d6+, `make signoff-base` |
 | DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 950c7d6+, `make signoff-base` |
-| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | the landing commit, `make scan-check` on the final database |
+| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 675b71b, `make scan-check` on the final database |
 
 ## RTL freeze
 
