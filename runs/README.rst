@@ -45,6 +45,7 @@ that decided something are listed after the table.
    fourth layout checks      423d14c  route          +136.0    0         -1.9      0                 0      -
    fourth ECO stage          4fad1e3  ECO route      +133.8    0         +4.1      0                 0      -
    fourth sign-off           950c7d6+ final          +133.8    0         +4.1      0                 0      8,730
+   class-7 ECO stage         950c7d6  ECO route      +137.4    0         +3.8      0                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:
@@ -60,3 +61,4 @@ Records:
 - Third pass from the power grid to GDS (``third_pass_to_gds.rst``)
 - Surviving mutants of both revisions (``mutant_survivors.rst``)
 - Fourth pass from the clock tree to sign-off (``fourth_pass_to_gds.rst``)
+- Class-7 override ECO on the signed-off base (``eco_tc7.rst``)

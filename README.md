@@ -38,7 +38,11 @@ through all 16 chains of the final netlist (17 of 17 checks) pass.
 `signoff/pending` is empty and has been removed.
 
 The ECO revision `torne_ats-eco` is not signed off yet. Its stage (`make
-eco-tc7`) runs on the signed-off base.
+eco-tc7` on commit 950c7d6) added 108 cells, removed 8 and moved none, and
+routed with no router marker (record Class-7 override ECO on the signed-off
+base). Its final database has setup +137.4 ps at func SS and hold +3.8 ps
+at func FF in OpenROAD on extracted wires. Its whole sign-off run has not
+finished.
 
 The fourth pass (run record Fourth pass from the clock tree to sign-off)
 and its ECO stage (run record Incremental route of the ECO stage) closed
