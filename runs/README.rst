@@ -46,6 +46,7 @@ that decided something are listed after the table.
    fourth ECO stage          4fad1e3  ECO route      +133.8    0         +4.1      0                 0      -
    fourth sign-off           950c7d6+ final          +133.8    0         +4.1      0                 0      8,730
    class-7 ECO stage         950c7d6  ECO route      +137.4    0         +3.8      0                 0      -
+   class-7 sign-off          34f66d0  final          +137.4    0         +3.8      0                 0      8,738
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:

@@ -94,3 +94,81 @@ than 520 ps remain at SS. Hold grew by 3.5 to 8.0 ps.
 The second full route moved the worst func FF hold of the whole block from
 +4.1 to +3.8 ps. The stage repairs no timing of its own, so that margin comes
 from the base revision's ECO stage.
+
+Sign-off
+========
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` on commit 34f66d0 ran the
+command on ``torne_ats-eco`` and gave SIGNOFF PASS, with 29 checks passed
+and antenna, rebuilt, levels, faults and record not applicable. The frozen
+check passed 11 of 11 items against the base revision's ECO database, and
+the goals passed 7 of 7, among them 108 cells added or resized (at most 200)
+and none moved (at most 500). The equivalence of the final netlist to the
+patched RTL's synthesis passed 6 of 6 items.
+
+.. table:: Main figures of the ECO revision against the base revision
+
+   ============================ ==================== ==================== ====================
+   Figure                       Limit                Base                 ECO revision
+   ============================ ==================== ==================== ====================
+   setup, func SS / shift SS    >= 0                 +133.8 / +68.0 ps    +137.4 / +64.8 ps
+   hold, SS / TT / FF           >= 0                 +13.1 / +13.9 / +4.1 +6.9 / +13.9 / +3.8
+   clock slew at TT             <= 60 ps             33.4 ps              33.2 ps
+   port skew at SS              5% of the period     22.6 ps              22.3 ps
+   static drop, worse rail      <= 3%                2.20%                2.20%
+   power, workload at TT        -                    118.4 mW             118.4 mW
+   placed cells                 -                    55,331               55,431
+   ============================ ==================== ==================== ====================
+
+Drop and power are estimates, since they rest on the typical-only SRAM views.
+
+The tightest endpoint of each release selector in both runs, at func SS and
+FF, is listed below, as ``scripts/selector_slack.py`` prints it from the
+endpoint slacks of each run (base line first, ECO line second, ps).
+
+::
+
+   SS 0 setup 513.7  time_west[10]_reg/QN -> g_group[0]...u_selector.visit_stale[0]_reg/D
+   SS 0 setup 515.7  time_west[10]_reg/QN -> g_group[0]...u_selector.visit_stale[0]_reg/D
+   SS 1 setup 542.1  time_west[19]_reg/QN -> g_group[1]...u_selector.visit_stale[0]_reg/D
+   SS 1 setup 525.2  g_group[1]...u_selector.next_select[3]_reg/QN -> g_group[1]...u_selector.visit_order_reg/D
+   SS 2 setup 544.3  g_group[2]...u_selector.next_select[2]_reg/QN -> g_group[2]...u_selector.visit_stale[0]_reg/D
+   SS 2 setup 532.5  g_group[2]...u_selector.next_select[2]_reg/QN -> g_group[2]...u_selector.visit_order_reg/D
+   SS 3 setup 495.9  time_west[10]_reg/QN -> g_group[3]...u_selector.visit_stale[0]_reg/D
+   SS 3 setup 499.1  time_west[10]_reg/QN -> g_group[3]...u_selector.visit_stale[0]_reg/D
+   FF 0 hold   12.2  g_group[0].u_release_group.release_event_valid_reg/QN -> g_group[0]...u_selector.visit_eligible[0]_reg/SI
+   FF 0 hold   12.1  g_group[0].u_release_group.release_event_valid_reg/QN -> g_group[0]...u_selector.visit_eligible[0]_reg/SI
+   FF 1 hold   11.5  g_group[1]...g_queue[1].valid_reg/QN -> g_group[1]...u_selector.visit_stale[0]_reg/SI
+   FF 1 hold   11.2  g_group[1]...g_queue[1].valid_reg/QN -> g_group[1]...u_selector.visit_stale[0]_reg/SI
+   FF 2 hold    9.7  g_group[2]...g_queue[0].read_pointer[2]_reg/QN -> g_group[2]...u_selector.visit_stale[1]_reg/SI
+   FF 2 hold   10.0  g_group[2]...u_selector.visit_port[0]_reg/QN -> g_group[2]...u_selector.select_port[0]_reg/D
+   FF 3 hold   12.9  g_group[3]...u_selector.visit_order_reg/QN -> g_group[3]...u_selector.next_select[1]_reg/SI
+   FF 3 hold   12.8  g_group[3]...u_selector.visit_order_reg/QN -> g_group[3]...u_selector.next_select[1]_reg/SI
+
+.. table:: Tightest selector slack, base and ECO revision (ps)
+
+   ===== ================= ================= ============== ==============
+   Group setup SS          setup FF          hold SS        hold FF
+   ===== ================= ================= ============== ==============
+   0     513.7 / 515.7     805.1 / 805.6     37.0 / 36.8    12.2 / 12.1
+   1     542.1 / 525.2     818.6 / 810.4     36.6 / 36.5    11.5 / 11.2
+   2     544.3 / 532.5     822.3 / 818.2     28.8 / 32.6    9.7 / 10.0
+   3     495.9 / 499.1     794.8 / 796.1     38.2 / 38.0    12.9 / 12.8
+   ===== ================= ================= ============== ==============
+
+In groups 1 and 2 the patched ``visit_order`` input became the selector's
+tightest setup endpoint, 17 and 12 ps below the base revision's tightest. In
+groups 0 and 3 the tightest endpoint stayed the same and moved by 2 to 3 ps
+with the new wires. Every selector keeps more than 490 ps at SS.
+
+What was not checked
+====================
+
+The stage's own timing figures and the sign-off's differ by up to 5 ps at SS
+hold, because each extracts the wires itself (base revision +8.3 ps in the
+final stage against +13.1 ps in the sign-off). The worst hold of the ECO
+revision at SS fell from +13.1 to +6.9 ps with the new route, on the same
+path as in the base revision (``scan_in[5]`` into
+``g_group[2].u_release_group.clamp_half[7]_reg``), which lies outside the
+patch. A full detailed route can thus move hold by about 6 ps by itself, and
+the ECO stage has no hold repair of its own to take that up.

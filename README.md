@@ -37,12 +37,14 @@ on the placed and final databases, the clock report and the scan shift
 through all 16 chains of the final netlist (17 of 17 checks) pass.
 `signoff/pending` is empty and has been removed.
 
-The ECO revision `torne_ats-eco` is not signed off yet. Its stage (`make
+The ECO revision `torne_ats-eco` is signed off too. Its stage (`make
 eco-tc7` on commit 950c7d6) added 108 cells, removed 8 and moved none, and
-routed with no router marker (record Class-7 override ECO on the signed-off
-base). Its final database has setup +137.4 ps at func SS and hold +3.8 ps
-at func FF in OpenROAD on extracted wires. Its whole sign-off run has not
-finished.
+routed every net again with no router marker (record Class-7 override ECO
+on the signed-off base). `make signoff-eco SIGNOFF_FLAGS=--record` on commit
+34f66d0 gave SIGNOFF PASS, with 29 checks passed (frozen and the goals of
+at most 200 cells added or resized and 500 moved among them) and antenna,
+rebuilt, levels, faults and record not applicable. Its floorplan check and
+scan shift check ran in the same make.
 
 The fourth pass (run record Fourth pass from the clock tree to sign-off)
 and its ECO stage (run record Incremental route of the ECO stage) closed
@@ -94,6 +96,18 @@ typical-only SRAM views are estimates.
 | Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | 950c7d6+, `make signoff-base` |
 | DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 950c7d6+, `make signoff-base` |
 | Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 675b71b, `make scan-check` on the final database |
+
+The ECO revision's main figures, from the whole sign-off run `make
+signoff-eco SIGNOFF_FLAGS=--record` on commit 34f66d0, are listed below.
+
+| Target | Limit | ECO revision | Commit, run |
+|---|---|---|---|
+| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +137.4 ps func, +64.8 ps shift (estimates, SRAM paths on typical views) | 34f66d0, `make signoff-eco` |
+| Hold at every corner | >= 0 | +6.9 ps at SS, +13.9 ps at TT, +3.8 ps at FF | 34f66d0, `make signoff-eco` |
+| Clock slew, port skew | <= 60 ps, 5% of the period | 33.2 ps, 22.3 ps | 34f66d0, `make signoff-eco` |
+| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | 34f66d0, `make signoff-eco` |
+| Static IR drop, power | <= 3% per rail | 2.20%, 118.4 mW (estimates) | 34f66d0, `make signoff-eco` |
+| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | 34f66d0, `make signoff-eco` |
 
 ## RTL freeze
 
