@@ -38,36 +38,43 @@ The whole sign-off run of the base revision gave SIGNOFF PASS, and the base
 revision is signed off. The project's own checks on its final database pass
 too: the four-state check after reset, the floorplan checks of the placed and
 the final database, the clock report (section 3) and the shift simulation
-through all 16 chains (section 9). The ECO revision has no final database yet. Its
-table rows are given with the figure left out, and its figures are filled
-from the release run.
+through all 16 chains (section 9).
+
+The ECO revision is built by ``make eco-tc7`` from the database of the base
+revision's ECO stage (run record Class-7 override ECO on the signed-off
+base). The whole sign-off run of the ECO revision, on commit 34f66d0, gave
+SIGNOFF PASS with 29 checks passed. Both revisions are therefore signed
+off. The floorplan check and the shift simulation through all 16 chains pass
+on the final database of the ECO revision too. Its figures are taken from its
+whole sign-off run or read from its final database, in the same way as those
+of the base revision.
 
 1.1 Figures
 -----------
 
 The main figures of the block are listed below. Timing, clock, drop, power
-and layout check figures of the base revision come from its whole sign-off
-run, and the cell figures are read from its final database. Figures that rest
-on the typical-only SRAM views are estimates, as noted with each.
+and layout check figures of each revision come from its whole sign-off run,
+and the cell figures are read from its final database. Figures that rest on
+the typical-only SRAM views are estimates, as noted with each.
 
 .. table:: Block figures
 
-   ================================= ===================== ======================= ============
+   ================================= ===================== ======================= =======================
    Figure                            Limit                 Base                    ECO revision
-   ================================= ===================== ======================= ============
-   setup slack, func, SS             >= 0                  +133.8 ps
-   setup slack, shift, SS            >= 0                  +68.0 ps
-   hold slack, SS, TT, FF            >= 0                  +13.1, +13.9, +4.1 ps
-   clock slew at TT                  <= 60 ps              33.4 ps
-   port register skew, SS            5% of the period      22.6 ps
-   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.20%, estimate
-   power, workload run, TT                                 118.4 mW, estimate
-   DRC, LVS                          clean                 clean
-   standard cells                    about 50,000          55,331 and 4,801 taps
-   SLVT share                        <= 35% of cells       17.4%
-   utilization                       56% at RTL freeze     58.4%
-   signal wire                                             413,224 um
-   ================================= ===================== ======================= ============
+   ================================= ===================== ======================= =======================
+   setup slack, func, SS             >= 0                  +133.8 ps               +137.4 ps
+   setup slack, shift, SS            >= 0                  +68.0 ps                +64.8 ps
+   hold slack, SS, TT, FF            >= 0                  +13.1, +13.9, +4.1 ps   +6.9, +13.9, +3.8 ps
+   clock slew at TT                  <= 60 ps              33.4 ps                 33.2 ps
+   port register skew, SS            5% of the period      22.6 ps                 22.3 ps
+   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.20%, estimate  2.15%, 2.20%, estimate
+   power, workload run, TT                                 118.4 mW, estimate      118.4 mW, estimate
+   DRC, LVS                          clean                 clean                   clean
+   standard cells                    about 50,000          55,331 and 4,801 taps   55,431 and 4,801 taps
+   SLVT share                        <= 35% of cells       17.4%                   17.4%
+   utilization                       56% at RTL freeze     58.4%                   58.4%
+   signal wire                                             413,224 um              415,047 um
+   ================================= ===================== ======================= =======================
 
 The worst setup path of the functional mode at SS runs from the read index of
 the descriptor FIFO into the enable of an entry's clock gate, as in the
@@ -81,6 +88,14 @@ section 3. Over all 9,730 registers of ``clk`` the arrivals spread over
 windows, as in every run, and found no marker outside the 17 rules that stock
 blocks break too. The SLVT share counts SLVT cells among the standard cells
 without taps and fill.
+
+In the ECO revision the worst setup paths of both modes and the worst hold
+paths at SS and FF are the same as in the base revision. The worst hold path
+at SS runs from ``scan_in[5]`` into the scan input of a clamp register of
+release group 2, outside the cells that the ECO changed. Its slack fell from
++13.1 to +6.9 ps when the ECO stage routed every net again. Over all
+registers of ``clk`` the arrivals of the ECO revision spread over 39.2 ps at
+SS.
 
 2 Position in the switch
 ========================
@@ -161,7 +176,8 @@ the same figures and prints them at the head of the file. In the shift mode
 OpenSTA does not clock the registers behind the clock gates, so the shift SDC
 prints a mean of ``clk`` without them. On the final database and its SPEF,
 with the shift constraints read in OpenROAD one corner at a time, that mean
-is 355.8, 270.5 and 223.1 ps at SS, TT and FF.
+is 355.8, 270.5 and 223.1 ps at SS, TT and FF. Measured in the same way on
+the final database of the ECO revision, it is 356.0, 270.6 and 223.2 ps.
 
 The project's clock report (``make clock-report``) estimates the wires from
 placement and keeps the 17 SRAM clock pins apart, because they are clocked
@@ -172,8 +188,18 @@ SRAM clock pins between 345.0 and 396.5 ps at SS. The sign-off command, on
 the extracted parasitics, measured the 39.7 ps of section 1.1.
 
 The ECO revision keeps the clock tree of the base revision, so its arrivals can
-differ only through the few cells and wires that it changes. Its figures are
-filled from the release run.
+differ only through the few cells and wires that it changes. Its mean
+arrivals, from its whole sign-off run and counted in the same way, are listed
+below. They lie within 0.3 ps of those of the base revision.
+
+.. table:: Mean register clock arrival, ECO revision
+
+   ============ ========== ========== ==========
+   Clock        SS         TT         FF
+   ============ ========== ========== ==========
+   ``clk``      354.8 ps   268.2 ps   220.3 ps
+   ``ring_clk`` 80.7 ps    63.2 ps    54.0 ps
+   ============ ========== ========== ==========
 
 4 Resets
 ========
@@ -258,8 +284,29 @@ worst path from each group of input ports, which gave the same figures.
    ====================================== ============ ============
 
 The tightest output is ``rel3_valid``, on its path from the synchronized core
-reset register, because the 625 ps output delay leaves the least room. The
-port slack of the ECO revision is filled from the release run.
+reset register, because the 625 ps output delay leaves the least room.
+
+The worst slack of each interface of the ECO revision is listed below. It is
+taken in the same way from the endpoint slacks of the ECO revision's whole
+sign-off run. The check in OpenROAD on its final database, SPEF and
+functional constraints gave the same figures for every interface. Every worst
+path starts and ends where it does in the base revision, except that the
+worst ring input setup path ends at another bit of the same register.
+
+.. table:: Worst port slack, ECO revision
+
+   ====================================== ============ ============
+   Ports                                  Setup, SS    Hold, FF
+   ====================================== ============ ============
+   ``desc_valid``, ``desc_data``,         +293.2 ps    +13.3 ps
+   ``time_now``
+   ``desc_ready``                         +416.4 ps    +69.0 ps
+   ``relg_ready``                         +352.8 ps    +14.3 ps
+   ``relg_valid``, ``relg_data``          +233.6 ps    +43.9 ps
+   ``drop_valid``, ``drop_pointer``       +334.8 ps    +54.8 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,532.6 ps  +12.5 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,687.4 ps  +36.1 ps
+   ====================================== ============ ============
 
 5.2 Descriptor handshake
 ------------------------
@@ -425,32 +472,34 @@ only bounds its share from above.
 
 The drop is judged at the typical corner (0.7 V, so 21 mV on each rail), with
 each instance's power over the testbench's workload run, 3 mW added for each
-SRAM macro, and the supply fed at the block's M9 pins. The figures of the
-base revision, from its whole sign-off run, and the share they leave to the
-chip are listed below. They rest on the typical-only SRAM views and are
-estimates.
+SRAM macro, and the supply fed at the block's M9 pins. The figures of both
+revisions, each from its whole sign-off run, and the share that the base
+revision leaves to the chip are listed below. They rest on the typical-only
+SRAM views and are estimates.
 
 .. table:: Static drop and chip share
 
    ====== ==================== ====================== ====================
    Rail   Block, base          Left to the chip grid  ECO revision
    ====== ==================== ====================== ====================
-   VDD    2.15% (15.0 mV)      0.85%
-   VSS    2.20% (15.4 mV)      0.80%
+   VDD    2.15% (15.0 mV)      0.85%                  2.15% (15.0 mV)
+   VSS    2.20% (15.4 mV)      0.80%                  2.20% (15.4 mV)
    ====== ==================== ====================== ====================
 
-The worst drop of each rail lies at an SRAM of the north row, the group
-memory on ``VDD`` and bucket memory 3 on ``VSS``. The share that binds the
-chip is that of the revision in use, and the ECO revision's column is filled
-from the release run. For reference, the final stage's own analysis at SS
-(0.63 V), with the tool's default activity, read 3.62% on ``VDD`` and 2.99%
-on ``VSS`` for the base revision. That analysis is not the judged figure.
+The worst drop of each rail lies at an SRAM of the north row in both
+revisions, the group memory on ``VDD`` and bucket memory 3 on ``VSS``. The
+share that binds the chip is that of the revision in use. Rounded to 0.01%,
+the ECO revision leaves the chip grid the same 0.85% on ``VDD`` and 0.80% on
+``VSS``. For reference, the final stage's own analysis at SS (0.63 V), with
+the tool's default activity, read 3.62% on ``VDD`` and 2.99% on ``VSS`` for
+the base revision, and 3.63% and 3.00% for the ECO revision. That analysis
+is not the judged figure.
 
 7.3 Power
 ---------
 
-The power of the base revision over the testbench's workload run at TT, from
-its whole sign-off run, is listed below. The activity is that of the 5,000 ns
+The power of each revision over the testbench's workload run at TT, from its
+whole sign-off run, is listed below. The activity is that of the 5,000 ns
 of the workload run in a simulation without cell delays, so glitch power is
 left out. Each SRAM macro is counted at the power of its typical Liberty
 view, and a further 3 mW per macro, 51 mW for the 17 macros, is added as the
@@ -463,16 +512,16 @@ estimates.
    ============================== ============ ============
    Part                           Base         ECO revision
    ============================== ============ ============
-   clock network                  8.4 mW
-   registers                      5.2 mW
-   combinational logic            4.1 mW
-   SRAM macros, Liberty views     49.7 mW
-   SRAM macros, 3 mW each         51.0 mW
-   total                          118.4 mW
+   clock network                  8.4 mW       8.4 mW
+   registers                      5.2 mW       5.2 mW
+   combinational logic            4.1 mW       4.1 mW
+   SRAM macros, Liberty views     49.7 mW      49.7 mW
+   SRAM macros, 3 mW each         51.0 mW      51.0 mW
+   total                          118.4 mW     118.4 mW
    ============================== ============ ============
 
-Leakage accounts for 2.4 mW of the total. The power of the ECO revision is
-filled from the release run.
+Leakage accounts for 2.4 mW of the total in each revision. The ECO revision
+draws 0.02 mW more than the base revision over the same run.
 
 8 Routing layers
 ================
@@ -514,7 +563,8 @@ hold buffers but no inverter, so a chain inverts when it holds an odd number
 of flops. The chain lengths and polarities change whenever the design is
 placed again, so the pattern tools must take them from the hand-off netlist of
 the revision in use. The shift simulation through every chain of the base
-revision's final netlist (``make scan-check``) passes 17 of 17 checks.
+revision's final netlist (``make scan-check``) passes 17 of 17 checks, and
+so does the one through the final netlist of the ECO revision.
 
 In the shift mode the scan inputs are timed for data launched up to 2 ns
 after the clock edge, and the scan outputs for data sampled up to 2 ns before
@@ -680,5 +730,8 @@ section 10, defines. ``make eco-tc7`` builds the ECO revision's final database
 and GDS under ``build/eco/flow``, and ``make handoff`` writes its views with
 the same scripts as those of the base revision. The ECO revision has a
 sign-off configuration of its own with the same limits as the base revision,
-and its netlist, SPEF, SDC and timing views must be used with it. Its layout,
-timing and power figures are filled from the release run.
+and its netlist, SPEF, SDC and timing views must be used with it. Its whole
+sign-off run passed the frozen check with 11 of 11 items, with 108 cells
+added, 8 removed and none resized or moved. Its layout, timing and power
+figures are given beside those of the base revision in sections 1.1, 3, 5.1,
+7.2 and 7.3.
