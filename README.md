@@ -46,6 +46,15 @@ at most 200 cells added or resized and 500 moved among them) and antenna,
 rebuilt, levels, faults and record not applicable. Its floorplan check and
 scan shift check ran in the same make.
 
+`signoff run --release` on each configuration, on the same final
+databases and on commit 2834e5d, gave SIGNOFF PASS for `torne_ats` (29
+checks passed, the record check among them) and for `torne_ats-eco` (30
+checks passed).
+`make handoff` built the hand-off views of both revisions from their final
+databases. Release 1.0 is not made yet: it needs one `make signoff` from an
+empty build folder, which takes about seven hours (three full detailed
+routes and two sign-off runs), and that run has not been made.
+
 The fourth pass (run record Fourth pass from the clock tree to sign-off)
 and its ECO stage (run record Incremental route of the ECO stage) closed
 the last misses of the earlier passes:
@@ -143,10 +152,12 @@ command `signoff`, which judges every result.
 | `make eco` | hold repair on the routed database's SPEF, incremental global route of the changed nets and a detailed route of every net from the global route; `make final` takes its database |
 | `make eco-source`, `make eco-tc7` | the ECO revision's patched RTL and bench under `build/eco/`; the class-7 ECO on the routed base, to its own final database and GDS |
 | `make signoff` | both revisions to GDS, then `signoff run` and the project's own checks on each final database (`make signoff-base` and `make signoff-eco` for one revision) |
+| `make handoff` | the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF per corner and the SDC of both modes |
 | `make function-checks` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make eco-function-checks` | the ECO revision's `signoff run --only lock,design,bench` on the patched copy |
 | `make xcheck`, `make scan-check` | four-state reset check, scan shift through every chain |
 | `make loop-timing` | the two forms of the shaper loop timed at SS |
+| `python3 scripts/selector_slack.py RUN` | each release selector's tightest setup and hold endpoint at SS and FF, from a sign-off run's folder |
 
 Each flow stage saves its database under `build/flow/` and runs again only
 when the content of one of its inputs changes.
