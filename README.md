@@ -47,9 +47,9 @@ rebuilt, levels, faults and record not applicable. Its floorplan check and
 scan shift check ran in the same make.
 
 `signoff run --release` on each configuration, on the same final
-databases and on commit 2834e5d, gave SIGNOFF PASS for `torne_ats` (29
-checks passed, the record check among them) and for `torne_ats-eco` (30
-checks passed).
+databases, gave SIGNOFF PASS for `torne_ats` on commit 34f66d0 (29 checks
+passed, the record check among them) and for `torne_ats-eco` on commit
+76508c1 (30 checks passed).
 `make handoff` built the hand-off views of both revisions from their final
 databases. Release 1.0 is not made yet: it needs one `make signoff` from an
 empty build folder, which takes about seven hours (three full detailed
