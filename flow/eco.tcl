@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Every wire is routed again below, from the same global route. Against the
-# routed wires that the repair reads, that moves hold slack by a few ps, so
+# trial route that the repair reads, that moves hold slack by a few ps, so
 # the margin equals the global-route stage's, which covered the move from
 # estimated to extracted wires (first percentile -8 ps).
 set hold_margin 8
@@ -54,7 +54,8 @@ puts "Cells added or resized: [llength $changed]"
 # ------------------------------------------------------------------------------
 
 # Nets whose pins moved or changed are routed globally again. The detailed
-# route then starts afresh on every net.
+# route then starts afresh on every net, also when no cell changed, because
+# the route stage leaves only a trial route of one iteration.
 source flow/eco_route.tcl
 legalize_changed $changed
 
@@ -68,9 +69,7 @@ foreach inst $changed {
   }
 }
 reroute_globally [dict values $touched]
-if {[llength $changed]} {
-  route_detailed eco
-}
+route_detailed eco
 
 write_db $build/6_eco.odb
 

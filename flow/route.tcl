@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Detailed route
+# Trial detailed route for extraction
 # ==============================================================================
 
 source flow/open.tcl
@@ -9,24 +9,27 @@ if {![grt::have_routes]} {
   error "The database holds no global route"
 }
 
+# Nothing else runs beside this stage.
+set_thread_count 14
+
 # ------------------------------------------------------------------------------
-# Detailed route
+# Trial route
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The ECO stage repairs hold on the wires extracted here, then removes every
+# signal and clock wire and routes the whole block again from the global
+# route. These wires therefore serve only the extraction, and the router
+# stops after its first iteration, which lays every net along its guides.
+# The later iterations only mend spacing and short markers inside small
+# windows. On the fourth pass the full route took 3 h 23 min on eight
+# threads, and the first iteration of a route from guides 28 min on 14.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 1 -verbose 1
 
 set handle [open $reports/route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
-puts "Detailed route violations: $markers"
+puts "Trial route markers after the first iteration: $markers"
 
-# Diodes that the global-route repair left short are added here, and the
-# router runs again on the nets that they touch.
-if {[check_antennas -report_file $reports/antennas_route.txt]} {
-  repair_antennas -iterations 5
-  detailed_route -output_drc $reports/route_drc_antennas.rpt -verbose 1
-  check_antennas -report_file $reports/antennas_route.txt
-}
 if {![design_is_routed]} {
   error "Some nets are not routed"
 }
