@@ -19,16 +19,18 @@ set_thread_count 14
 # The ECO stage repairs hold on the wires extracted here, then removes every
 # signal and clock wire and routes the whole block again from the global
 # route. These wires therefore serve only the extraction, and the router
-# stops after its first iteration, which lays every net along its guides.
-# The later iterations only mend spacing and short markers inside small
+# stops after iterations 0 and 1 (-droute_end_iter 1). Iteration 0 lays
+# every net along its guides, and iteration 1 mends most of its markers;
+# the later iterations only mend spacing and short markers inside small
 # windows. On the fourth pass the full route took 3 h 23 min on eight
-# threads, and the first iteration of a route from guides 28 min on 14.
+# threads. This stage took 39 min on 14 threads, with 2,312 markers left
+# (record Release 1.0).
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 1 -verbose 1
 
 set handle [open $reports/route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
-puts "Trial route markers after the first iteration: $markers"
+puts "Trial route markers after iterations 0 and 1: $markers"
 
 if {![design_is_routed]} {
   error "Some nets are not routed"
