@@ -25,36 +25,42 @@ revision ``torne_ats-eco`` adds the traffic-class-7 override of section 11.
 Both keep the module name ``torne_ats``, so the chip instantiates either one
 in the same way.
 
-The base revision is built by the flow from the inputs of commit 4fad1e3.
-Its final database is the fourth pass, with the clock tree of commit 660c706
-(run record Fourth pass from the clock tree to sign-off), finished by the ECO
-stage. That stage repaired hold on the routed parasitics to an 8 ps margin
-with 358 buffers and then routed every net again from the global route,
-ending with no violation (run record Incremental route of the ECO stage). The
-figures of the base revision are read from that final database or taken from
-the whole sign-off run of the base revision, as stated with each figure.
+Both revisions were built from an empty build folder and signed off in one
+run of ``make -j2 signoff`` on commit 8e49630, the release run (run record
+Release 1.0: both revisions from an empty build folder). Up to the global
+route, the base revision's stages read the same inputs as the fourth pass,
+with the clock tree of commit 660c706 (run record Fourth pass from the clock
+tree to sign-off). The route stage now ends after two router iterations, and
+its wires serve only the extraction for the ECO stage. That stage repaired
+hold on those parasitics to an 8 ps margin with 295 buffers and then routed
+every net again from the global route, ending with no violation (run record
+Incremental route of the ECO stage). The figures of the base revision are read
+from the final database of the release run or taken from the base revision's
+sign-off in that run, as stated with each figure.
 
-The whole sign-off run of the base revision gave SIGNOFF PASS, and the base
-revision is signed off. The project's own checks on its final database pass
-too: the four-state check after reset, the floorplan checks of the placed and
-the final database, the clock report (section 3) and the shift simulation
-through all 16 chains (section 9).
+The sign-off of the base revision in the release run gave SIGNOFF PASS with
+27 checks passed, and the base revision is signed off. The project's own
+checks on its final database passed in the same run: the four-state check
+after reset, the floorplan checks of the placed and the final database, the
+clock report (section 3) and the shift simulation through all 16 chains
+(section 9).
 
 The ECO revision is built by ``make eco-tc7`` from the database of the base
 revision's ECO stage (run record Class-7 override ECO on the signed-off
-base). The whole sign-off run of the ECO revision, on commit 34f66d0, gave
-SIGNOFF PASS with 29 checks passed. Both revisions are therefore signed
-off. The floorplan check and the shift simulation through all 16 chains pass
-on the final database of the ECO revision too. Its figures are taken from its
-whole sign-off run or read from its final database, in the same way as those
-of the base revision.
+base). Its sign-off in the release run gave SIGNOFF PASS with 29 checks
+passed. Both revisions are therefore signed off. The floorplan check and the
+shift simulation through all 16 chains passed on the final database of the
+ECO revision in the same run. Its figures are taken from its sign-off in the
+release run or read from its final database, in the same way as those of the
+base revision.
 
 1.1 Figures
 -----------
 
 The main figures of the block are listed below. Timing, clock, drop, power
-and layout check figures of each revision come from its whole sign-off run,
-and the cell figures are read from its final database. Figures that rest on
+and layout check figures of each revision come from its sign-off in the
+release run, and the cell figures are read from its final database of that
+run. Figures that rest on
 the typical-only SRAM views are estimates, as noted with each.
 
 .. table:: Block figures
@@ -62,18 +68,18 @@ the typical-only SRAM views are estimates, as noted with each.
    ================================= ===================== ======================= =======================
    Figure                            Limit                 Base                    ECO revision
    ================================= ===================== ======================= =======================
-   setup slack, func, SS             >= 0                  +133.8 ps               +137.4 ps
-   setup slack, shift, SS            >= 0                  +68.0 ps                +64.8 ps
-   hold slack, SS, TT, FF            >= 0                  +13.1, +13.9, +4.1 ps   +6.9, +13.9, +3.8 ps
-   clock slew at TT                  <= 60 ps              33.4 ps                 33.2 ps
-   port register skew, SS            5% of the period      22.6 ps                 22.3 ps
+   setup slack, func, SS             >= 0                  +136.2 ps               +134.3 ps
+   setup slack, shift, SS            >= 0                  +69.4 ps                +68.0 ps
+   hold slack, SS, TT, FF            >= 0                  +16.8, +13.7, +4.2 ps   +18.1, +13.5, +4.4 ps
+   clock slew at TT                  <= 60 ps              33.5 ps                 32.7 ps
+   port register skew, SS            5% of the period      22.4 ps                 22.8 ps
    static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.20%, estimate  2.15%, 2.20%, estimate
    power, workload run, TT                                 118.4 mW, estimate      118.4 mW, estimate
    DRC, LVS                          clean                 clean                   clean
-   standard cells                    about 50,000          55,331 and 4,801 taps   55,431 and 4,801 taps
+   standard cells                    about 50,000          55,326 and 4,801 taps   55,426 and 4,801 taps
    SLVT share                        <= 35% of cells       17.4%                   17.4%
    utilization                       56% at RTL freeze     58.4%                   58.4%
-   signal wire                                             413,224 um              415,047 um
+   signal wire                                             413,172 um              415,019 um
    ================================= ===================== ======================= =======================
 
 The worst setup path of the functional mode at SS runs from the read index of
@@ -84,18 +90,18 @@ ends at a data input of ring 6's SRAM, so the FF hold figure is an estimate
 as well. The port register skew is the largest distance of the clock arrival
 at any of the 313 registers on port paths of ``clk`` from the mean arrival of
 section 3. Over all 9,730 registers of ``clk`` the arrivals spread over
-39.7 ps at SS. The DRC deck of the command ran on 74 of the die's 368
+40.4 ps at SS. The DRC deck of the command ran on 74 of the die's 368
 windows, as in every run, and found no marker outside the 17 rules that stock
 blocks break too. The SLVT share counts SLVT cells among the standard cells
 without taps and fill.
 
 In the ECO revision the worst setup paths of both modes and the worst hold
 paths at SS and FF are the same as in the base revision. The worst hold path
-at SS runs from ``scan_in[5]`` into the scan input of a clamp register of
-release group 2, outside the cells that the ECO changed. Its slack fell from
-+13.1 to +6.9 ps when the ECO stage routed every net again. Over all
-registers of ``clk`` the arrivals of the ECO revision spread over 39.2 ps at
-SS.
+at SS runs from ``scan_in[3]`` into the scan input of an occupancy register
+of the admission logic, outside the release groups in which the ECO changed
+cells. Its slack rose from +16.8 to +18.1 ps when the ECO stage routed every
+net again. Over all registers of ``clk`` the arrivals of the ECO revision
+spread over 39.9 ps at SS.
 
 2 Position in the switch
 ========================
@@ -157,7 +163,7 @@ The port budgets of section 5 are set against the mean clock arrival at the
 registers inside the block. The chip clock tree must deliver each clock to the
 neighbours' registers with the same latency as to those registers, or the
 difference must be taken out of the neighbours' budgets. The mean arrivals of
-the base revision, from its whole sign-off run, are listed below. Each is
+the base revision, from its sign-off in the release run, are listed below. Each is
 counted from the clock edge at the input of the assumed port driver
 (section 5.1), whose delay it includes, to the registers' clock pins, midway
 between early and late. They are the same in both modes.
@@ -167,38 +173,41 @@ between early and late. They are the same in both modes.
    ============ ========== ========== ==========
    Clock        SS         TT         FF
    ============ ========== ========== ==========
-   ``clk``      354.6 ps   268.1 ps   220.2 ps
-   ``ring_clk`` 80.4 ps    63.0 ps    53.7 ps
+   ``clk``      355.1 ps   268.6 ps   220.7 ps
+   ``ring_clk`` 80.3 ps    62.9 ps    53.6 ps
    ============ ========== ========== ==========
 
 The session that writes the functional hand-off SDC (section 10.5) measures
 the same figures and prints them at the head of the file. In the shift mode
 OpenSTA does not clock the registers behind the clock gates, so the shift SDC
-prints a mean of ``clk`` without them. On the final database and its SPEF,
-with the shift constraints read in OpenROAD one corner at a time, that mean
-is 355.8, 270.5 and 223.1 ps at SS, TT and FF. Measured in the same way on
-the final database of the ECO revision, it is 356.0, 270.6 and 223.2 ps.
+prints a mean of ``clk`` without them. On the final database of the fourth
+pass (commit 950c7d6+) and its SPEF, with the shift constraints read in
+OpenROAD one corner at a time, that mean was 355.8, 270.5 and 223.1 ps at SS,
+TT and FF. Measured in the same way on the final database of the ECO revision
+of commit 34f66d0, it was 356.0, 270.6 and 223.2 ps. It was not measured on
+the databases of the release run.
 
 The project's clock report (``make clock-report``) estimates the wires from
 placement and keeps the 17 SRAM clock pins apart, because they are clocked
 ahead of the registers on purpose (run record Fourth pass from the clock tree
-to sign-off). On the final database it reads 34.4 ps of register skew at SS
-and 27.9 ps at FF against its limit of 62.5 ps (5% of the period), with the
-SRAM clock pins between 345.0 and 396.5 ps at SS. The sign-off command, on
-the extracted parasitics, measured the 39.7 ps of section 1.1.
+to sign-off). On the final database of the release run it reads 34.4 ps of
+register skew at SS and 27.9 ps at FF against its limit of 62.5 ps (5% of the
+period), with the SRAM clock pins between 345.0 and 396.5 ps at SS. The
+sign-off command, on the extracted parasitics, measured the 40.4 ps of
+section 1.1.
 
 The ECO revision keeps the clock tree of the base revision, so its arrivals can
 differ only through the few cells and wires that it changes. Its mean
-arrivals, from its whole sign-off run and counted in the same way, are listed
-below. They lie within 0.3 ps of those of the base revision.
+arrivals, from its sign-off in the release run and counted in the same way,
+are listed below. They lie within 0.3 ps of those of the base revision.
 
 .. table:: Mean register clock arrival, ECO revision
 
    ============ ========== ========== ==========
    Clock        SS         TT         FF
    ============ ========== ========== ==========
-   ``clk``      354.8 ps   268.2 ps   220.3 ps
-   ``ring_clk`` 80.7 ps    63.2 ps    54.0 ps
+   ``clk``      355.0 ps   268.4 ps   220.5 ps
+   ``ring_clk`` 80.3 ps    62.9 ps    53.6 ps
    ============ ========== ========== ==========
 
 4 Resets
@@ -263,49 +272,53 @@ neighbour with a hold requirement at its inputs must cover it on its side.
 
 The worst slack of each interface of the base revision is listed below, in
 the functional mode, setup at SS and hold at FF, where each is smallest. It
-is taken from the endpoint slacks of the whole sign-off run of the base
-revision, on the final database and its SPEF. For the inputs it was checked
-in OpenROAD on the same database, SPEF and functional constraints, with the
-worst path from each group of input ports, which gave the same figures.
+is taken from the endpoint slacks of the base revision's sign-off in the
+release run, on the final database and its SPEF. In the fourth pass (commit
+950c7d6+) the inputs were also checked in OpenROAD on the same database, SPEF
+and functional constraints, with the worst path from each group of input
+ports, which gave the same figures. That check was not repeated on the
+release run.
 
 .. table:: Worst port slack, base revision
 
    ====================================== ============ ============
    Ports                                  Setup, SS    Hold, FF
    ====================================== ============ ============
-   ``desc_valid``, ``desc_data``,         +296.3 ps    +12.5 ps
+   ``desc_valid``, ``desc_data``,         +297.6 ps    +14.8 ps
    ``time_now``
-   ``desc_ready``                         +412.5 ps    +70.4 ps
-   ``relg_ready``                         +357.6 ps    +13.3 ps
-   ``relg_valid``, ``relg_data``          +228.5 ps    +45.0 ps
-   ``drop_valid``, ``drop_pointer``       +332.0 ps    +56.1 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,527.9 ps  +12.7 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,687.8 ps  +36.5 ps
+   ``desc_ready``                         +413.4 ps    +68.4 ps
+   ``relg_ready``                         +358.0 ps    +14.9 ps
+   ``relg_valid``, ``relg_data``          +231.0 ps    +44.2 ps
+   ``drop_valid``, ``drop_pointer``       +333.7 ps    +54.7 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,525.9 ps  +12.7 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,686.9 ps  +36.6 ps
    ====================================== ============ ============
 
 The tightest output is ``rel3_valid``, on its path from the synchronized core
 reset register, because the 625 ps output delay leaves the least room.
 
 The worst slack of each interface of the ECO revision is listed below. It is
-taken in the same way from the endpoint slacks of the ECO revision's whole
-sign-off run. The check in OpenROAD on its final database, SPEF and
-functional constraints gave the same figures for every interface. Every worst
-path starts and ends where it does in the base revision, except that the
-worst ring input setup path ends at another bit of the same register.
+taken in the same way from the endpoint slacks of the ECO revision's
+sign-off in the release run. The check in OpenROAD on the final database of
+commit 34f66d0, its SPEF and the functional constraints gave the same figures
+as that run's endpoint slacks, and it was not repeated on the release run.
+Every worst path starts and ends where it does in the base revision, except
+that the worst ring input setup path ends at another bit of the same
+register.
 
 .. table:: Worst port slack, ECO revision
 
    ====================================== ============ ============
    Ports                                  Setup, SS    Hold, FF
    ====================================== ============ ============
-   ``desc_valid``, ``desc_data``,         +293.2 ps    +13.3 ps
+   ``desc_valid``, ``desc_data``,         +298.0 ps    +12.7 ps
    ``time_now``
-   ``desc_ready``                         +416.4 ps    +69.0 ps
-   ``relg_ready``                         +352.8 ps    +14.3 ps
-   ``relg_valid``, ``relg_data``          +233.6 ps    +43.9 ps
-   ``drop_valid``, ``drop_pointer``       +334.8 ps    +54.8 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,532.6 ps  +12.5 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,687.4 ps  +36.1 ps
+   ``desc_ready``                         +411.8 ps    +70.1 ps
+   ``relg_ready``                         +358.8 ps    +12.6 ps
+   ``relg_valid``, ``relg_data``          +227.5 ps    +45.2 ps
+   ``drop_valid``, ``drop_pointer``       +334.7 ps    +56.1 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,530.3 ps  +12.7 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,687.7 ps  +36.6 ps
    ====================================== ============ ============
 
 5.2 Descriptor handshake
@@ -342,7 +355,8 @@ on in every cycle.
 
 The outline is sized by ``flow/floorplan.tcl`` from the scan-replaced netlist
 to 56% utilization with the macros counted, at a core aspect of 3:2. The
-figures read from the final database of the base revision are listed below.
+figures read from the base revision's final database of the release run are
+listed below.
 The die, the core and the macros are the same as in the third pass.
 
 .. table:: Outline, base revision
@@ -354,15 +368,15 @@ The die, the core and the macros are the same as in the third pass.
    core                   218.754 x 146.070 um, origin (2.160, 2.160) um
    core margin            2.160 um on each side
    core aspect            1.498
-   standard cells         55,331 and 4,801 taps, 8,870 um2 together
+   standard cells         55,326 and 4,801 taps, 8,869 um2 together
    macros                 17, 9,785 um2
    utilization            58.4% of the core, macros counted
    ====================== ================================================
 
 Fill cells are not counted. The clock tree and the port and hold buffers raise
-the utilization above the 56% of the floorplan. The final database holds 532
+the utilization above the 56% of the floorplan. The final database holds 537
 cells fewer than the third pass. Its rebuilt clock tree took 879 fewer hold
-buffers, and its ECO stage added 358.
+buffers, and its ECO stage added 295.
 
 The macros stand in two rows against the north and south core edges, as the
 Torne-ATS specification, section 10.2, describes. Their extents in the final
@@ -473,8 +487,8 @@ only bounds its share from above.
 The drop is judged at the typical corner (0.7 V, so 21 mV on each rail), with
 each instance's power over the testbench's workload run, 3 mW added for each
 SRAM macro, and the supply fed at the block's M9 pins. The figures of both
-revisions, each from its whole sign-off run, and the share that the base
-revision leaves to the chip are listed below. They rest on the typical-only
+revisions, each from its sign-off in the release run, and the share that
+the base revision leaves to the chip are listed below. They rest on the typical-only
 SRAM views and are estimates.
 
 .. table:: Static drop and chip share
@@ -491,15 +505,15 @@ revisions, the group memory on ``VDD`` and bucket memory 3 on ``VSS``. The
 share that binds the chip is that of the revision in use. Rounded to 0.01%,
 the ECO revision leaves the chip grid the same 0.85% on ``VDD`` and 0.80% on
 ``VSS``. For reference, the final stage's own analysis at SS (0.63 V), with
-the tool's default activity, read 3.62% on ``VDD`` and 2.99% on ``VSS`` for
-the base revision, and 3.63% and 3.00% for the ECO revision. That analysis
+the tool's default activity, read 3.63% on ``VDD`` and 3.00% on ``VSS`` for
+the base revision, and 3.62% and 3.00% for the ECO revision. That analysis
 is not the judged figure.
 
 7.3 Power
 ---------
 
 The power of each revision over the testbench's workload run at TT, from its
-whole sign-off run, is listed below. The activity is that of the 5,000 ns
+sign-off in the release run, is listed below. The activity is that of the 5,000 ns
 of the workload run in a simulation without cell delays, so glitch power is
 left out. Each SRAM macro is counted at the power of its typical Liberty
 view, and a further 3 mW per macro, 51 mW for the 17 macros, is added as the
@@ -532,9 +546,9 @@ M5 from outside the block, and chip routes are not planned across it. The
 block LEF obstructs every layer over the whole outline. In the final database
 of the base revision the wires lie on M2 to M7, and M1 carries only the vias
 down to the cell pins, as the routing check of the sign-off command found.
-The clock nets are guided on M4 to M7, but the final DEF holds 15,479 um of
-their 29,713 um of wire on M2 and M3. The last detailed route of the base
-revision ended with no violation.
+The clock nets are guided on M4 to M7, but the final DEF of the release run
+holds 15,506 um of their 29,754 um of wire on M2 and M3. The last detailed
+route of the base revision ended with no violation.
 
 9 Scan
 ======
@@ -545,7 +559,8 @@ runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 are clocked by
 ``clk`` and chain 15 by ``ring_clk``. In functional operation ``scan_en`` and
 ``scan_mode`` must be held at 0. In the shift mode both are 1 and both clocks
 run at 10 ns. The chains of the base revision, traced through its final
-database from each ``scan_in`` pin to its ``scan_out`` pin, are listed below.
+database of the release run from each ``scan_in`` pin to its ``scan_out``
+pin, are listed below.
 They are the same as in the third pass.
 
 .. table:: Scan chains, base revision
@@ -562,9 +577,9 @@ Every flop is an ``SDFHx1``, which has only an inverted output, and the chains
 hold buffers but no inverter, so a chain inverts when it holds an odd number
 of flops. The chain lengths and polarities change whenever the design is
 placed again, so the pattern tools must take them from the hand-off netlist of
-the revision in use. The shift simulation through every chain of the base
-revision's final netlist (``make scan-check``) passes 17 of 17 checks, and
-so does the one through the final netlist of the ECO revision.
+the revision in use. In the release run the shift simulation through every
+chain of the base revision's final netlist (``make scan-check``) passed 17 of
+17 checks, and so did the one through the final netlist of the ECO revision.
 
 In the shift mode the scan inputs are timed for data launched up to 2 ns
 after the clock edge, and the scan outputs for data sampled up to 2 ns before
@@ -602,9 +617,10 @@ listed below.
              ``<revision>_shift.sdc``
    ========= =========================================== ===================================================
 
-The views have not yet been written from the final database of the base
-revision. The checks of the views that this section reports were made on
-views written from the final database of the third pass.
+``make handoff`` wrote the views of both revisions from the final databases
+of the release run, on commit 8e49630, in 4 min 25 s. The checks of the views
+that this section reports were made on views written from the final database
+of the third pass, and were not repeated on these views.
 
 The corners of the views are those of the kit's cell libraries, as listed
 below. The SRAM macros have one typical view, which every corner uses with
@@ -730,8 +746,8 @@ section 10, defines. ``make eco-tc7`` builds the ECO revision's final database
 and GDS under ``build/eco/flow``, and ``make handoff`` writes its views with
 the same scripts as those of the base revision. The ECO revision has a
 sign-off configuration of its own with the same limits as the base revision,
-and its netlist, SPEF, SDC and timing views must be used with it. Its whole
-sign-off run passed the frozen check with 11 of 11 items, with 108 cells
-added, 8 removed and none resized or moved. Its layout, timing and power
+and its netlist, SPEF, SDC and timing views must be used with it. Its
+sign-off in the release run passed the frozen check with 11 of 11 items, with
+108 cells added, 8 removed and none resized or moved. Its layout, timing and power
 figures are given beside those of the base revision in sections 1.1, 3, 5.1,
 7.2 and 7.3.

@@ -47,6 +47,11 @@ that decided something are listed after the table.
    fourth sign-off           950c7d6+ final          +133.8    0         +4.1      0                 0      8,730
    class-7 ECO stage         950c7d6  ECO route      +137.4    0         +3.8      0                 0      -
    class-7 sign-off          34f66d0  final          +137.4    0         +3.8      0                 0      8,738
+   release trial route       8e49630  route          +134.1    0         -4.6      0                 2,312  -
+   release ECO stage         8e49630  ECO route      +136.2    0         +4.2      0                 0      -
+   release sign-off          8e49630  final          +136.2    0         +4.2      0                 0      8,729
+   release class-7 ECO stage 8e49630  ECO route      +134.3    0         +4.4      0                 0      -
+   release class-7 sign-off  8e49630  final          +134.3    0         +4.4      0                 0      8,738
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:
@@ -63,3 +68,4 @@ Records:
 - Surviving mutants of both revisions (``mutant_survivors.rst``)
 - Fourth pass from the clock tree to sign-off (``fourth_pass_to_gds.rst``)
 - Class-7 override ECO on the signed-off base (``eco_tc7.rst``)
+- Release 1.0: both revisions from an empty build folder (``release_1_0.rst``)

@@ -191,39 +191,39 @@ because the kit has one set of extraction rules. Setup and hold are reported
 for the same endpoints, and the run stops if a driver on a reported path has
 no extracted wire.
 
-The lines below come from the fourth pass's routed database, finished by
-hand without its ECO stage (commit 423d14c, record Fourth pass from the
-clock tree to sign-off), given to the target in ``LOOP_ROUTED_DATABASE``
-and ``LOOP_ROUTED_SPEF``.
+The lines below come from the final database of the base revision in the
+release run (commit 8e49630, record Release 1.0), the signed-off layout,
+with ``make -f tests/loop/loop.mk loop-routed`` and its default database and
+SPEF.
 
 ::
 
-   LOOP routed ss setup loop slack 283.8 ps depth 16 from u_shaper_update.result_eligibility[4]_reg to u_shaper_update.result_eligibility[5]_reg/D
-   LOOP routed ss setup worst slack 187.8 ps depth 17 from u_shaper_update.group_from_memory_reg to u_shaper_update.result_eligibility[5]_reg/D
-   LOOP routed ss hold loop slack 52.9 ps depth 0 from u_shaper_update.result_eligibility[13]_reg to u_shaper_update.result_eligibility[17]_reg/SI
+   LOOP routed ss setup loop slack 284.1 ps depth 16 from u_shaper_update.result_eligibility[4]_reg to u_shaper_update.result_eligibility[5]_reg/D
+   LOOP routed ss setup worst slack 187.4 ps depth 17 from u_shaper_update.group_from_memory_reg to u_shaper_update.result_eligibility[5]_reg/D
+   LOOP routed ss hold loop slack 53.5 ps depth 0 from u_shaper_update.result_eligibility[13]_reg to u_shaper_update.result_eligibility[17]_reg/SI
    LOOP routed ss hold worst slack 39.4 ps depth 0 from u_shaper_update.bucket_forward[1]_reg to u_shaper_update.bucket_state[2]_reg/SI
-   LOOP routed ff setup loop slack 686.3 ps depth 17 from u_shaper_update.bucket_state[0]_reg to u_shaper_update.result_eligibility[13]_reg/D
-   LOOP routed ff setup worst slack 621.8 ps depth 18 from u_shaper_update.bucket_from_forward_reg to u_shaper_update.result_eligibility[0]_reg/D
-   LOOP routed ff hold loop slack 20.5 ps depth 0 from u_shaper_update.result_eligibility[13]_reg to u_shaper_update.result_eligibility[17]_reg/SI
+   LOOP routed ff setup loop slack 687.2 ps depth 17 from u_shaper_update.bucket_state[0]_reg to u_shaper_update.result_eligibility[13]_reg/D
+   LOOP routed ff setup worst slack 623.5 ps depth 18 from u_shaper_update.bucket_from_forward_reg to u_shaper_update.result_eligibility[4]_reg/D
+   LOOP routed ff hold loop slack 20.7 ps depth 0 from u_shaper_update.result_eligibility[13]_reg to u_shaper_update.result_eligibility[17]_reg/SI
    LOOP routed ff hold worst slack 13.9 ps depth 0 from u_shaper_update.bucket_forward[1]_reg to u_shaper_update.bucket_state[2]_reg/SI
 
-The table below sets these figures beside the placed ones of section 6 and
-those of the third pass's final database (commit 1300811), which gave 280.3
-ps on the loop path at SS.
+The table below sets these figures beside the placed ones of section 6,
+those of the third pass's final database (commit 1300811) and those of the
+fourth pass's routed database before its ECO stage (commit 423d14c).
 
 .. table:: Loop register slack placed and routed (ps)
 
-   ================================ ========== ========== ========== ==========
-   Path                             Placed SS  Third SS   Fourth SS  Fourth FF
-   ================================ ========== ========== ========== ==========
-   Loop path, setup                 319.4      280.3      283.8      686.3
-   Worst path into the loop, setup  222.6      175.4      187.8      621.8
-   Loop path, hold                  -          40.9       52.9       20.5
-   Worst path into the loop, hold   -          36.9       39.4       13.9
-   ================================ ========== ========== ========== ==========
+   ================================ ========== ========== ========== ========== ==========
+   Path                             Placed SS  Third SS   Fourth SS  Final SS   Final FF
+   ================================ ========== ========== ========== ========== ==========
+   Loop path, setup                 319.4      280.3      283.8      284.1      687.2
+   Worst path into the loop, setup  222.6      175.4      187.8      187.4      623.5
+   Loop path, hold                  -          40.9       52.9       53.5       20.7
+   Worst path into the loop, hold   -          36.9       39.4       39.4       13.9
+   ================================ ========== ========== ========== ========== ==========
 
-After routing the loop path keeps 283.8 ps at SS, 35.6 ps less than the
-placed 319.4 ps, and the worst path into the loop keeps 187.8 ps against
+On the final database the loop path keeps 284.1 ps at SS, 35.3 ps less than
+the placed 319.4 ps, and the worst path into the loop keeps 187.4 ps against
 222.6 ps. The placed figure comes from the placement of commit aa637ff,
 so the difference holds the changes between the passes as well as the wires
 and the clock tree. The shortest hold paths are scan connections into the SI
@@ -232,7 +232,8 @@ pins of the loop registers, which are still timed in functional mode.
 8 Not checked
 =============
 
-The routed figures come from one database and one set of extraction rules,
-and the fourth pass's final database was not measured.
+The routed figures come from the flow's own extraction, one set of rules
+for both corners. The final databases of the fourth pass and of the ECO
+revision were not measured.
 The harness keeps each time in a word of its own, so the half-word write
 masks and the initialization sweep are not exercised by the agreement test.
