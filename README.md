@@ -32,10 +32,12 @@ folder). `runs/signoff.csv` is the record that this run wrote.
   passed (lock, frozen 11 of 11, goals 7 of 7 with 108 cells added or
   resized and none moved, and equiv among them), and antenna, rebuilt,
   levels, faults and record not applicable.
-- The project's own checks passed on both final databases: the four-state
-  check and its counter-test, the floorplan and scan target check, the
-  clock report, and the scan shift through all 16 chains (17 of 17 checks
-  on each revision).
+- The project's own checks passed in the same make. On the base revision
+  they are the four-state check and its counter-test, the floorplan and
+  scan target check on the placed and final databases, the clock report and
+  the scan shift through all 16 chains (17 of 17 checks). On the ECO
+  revision they are the floorplan and scan target check and the scan shift
+  (17 of 17 checks) on its final database.
 - `signoff run --release` on the release's final databases, with the locked
   limits beside the clone, gave SIGNOFF PASS for `torne_ats` (29 checks
   passed, lock and record among them) and for `torne_ats-eco` (30 checks
@@ -44,8 +46,8 @@ folder). `runs/signoff.csv` is the record that this run wrote.
   release's final databases (GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF per corner and the SDC of both modes) in 4 min 25 s.
 
-`signoff/pending` is empty and does not exist. Nothing of the
-specification's targets is open. The weaknesses that stay listed are in
+`signoff/pending` is empty and does not exist, and no target of the
+specification is open. The weaknesses that stay listed are in
 the record's section "What was not checked": the trial route's
 parasitics were compared with a full route's only across passes, and the
 class-7 stage has no hold repair of its own after its full reroute.
