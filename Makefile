@@ -9,6 +9,14 @@ export FLOW_HOME
 export TMPDIR := /tmp
 BUILD      ?= build/flow
 export FLOW_BUILD := $(BUILD)
+# Functional core period in ps, read by synthesis and the constraints
+CORE_PERIOD ?= 1250
+export CORE_PERIOD
+# A speed grade names the floorplan whose outline it takes
+FLOW_OUTLINE ?=
+ifneq ($(FLOW_OUTLINE),)
+export FLOW_OUTLINE
+endif
 LOGS       := $(BUILD)/logs
 HASHES     := $(BUILD)/hashes
 YOSYS      ?= yosys
@@ -18,7 +26,9 @@ OPENROAD   ?= openroad -no_init -exit
 RTL_FILES  ?= $(filter-out rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/ats_pkg.sv $(filter-out rtl/ats_pkg.sv,$(wildcard rtl/*.sv))))
 export RTL_FILES
 
-COMMON     := flow/settings.tcl
+# The period is kept in a file of its own, so that a new period reruns
+# every stage that reads it.
+COMMON     := flow/settings.tcl $(HASHES)/core_period
 OPEN       := $(COMMON) flow/open.tcl
 
 .PHONY: all synth floorplan pdn place check-floorplan clean-flow handoff FORCE
@@ -43,10 +53,15 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+$(HASHES)/core_period: FORCE
+	@mkdir -p $(HASHES)
+	@echo $(CORE_PERIOD) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(HASHES)/synth.sha: $(COMMON) flow/synth.tcl $(RTL_FILES) FORCE
 	$(digest)
 
-$(HASHES)/floorplan.sha: $(OPEN) flow/floorplan.tcl $(BUILD)/1_synth.v FORCE
+$(HASHES)/floorplan.sha: $(OPEN) flow/floorplan.tcl $(BUILD)/1_synth.v $(FLOW_OUTLINE) FORCE
 	$(digest)
 
 $(HASHES)/pdn.sha: $(OPEN) flow/pdn.tcl $(BUILD)/2_floorplan.odb FORCE
@@ -114,3 +129,4 @@ include tests/loop/loop.mk
 include tests/scan/scan.mk
 include mk/eco.mk
 include mk/handoff.mk
+include mk/grade.mk

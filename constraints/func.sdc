@@ -7,7 +7,11 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk      -period 1250  [get_ports clk]
+# The functional core period in ps is set by the flow and by each sign-off
+# configuration: 1250 for the 800 MHz revisions, 1111 for the 900 MHz grade.
+set core_period $::env(CORE_PERIOD)
+
+create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 38 [all_clocks]
@@ -107,11 +111,11 @@ set_input_delay 0 {*}$core [get_ports rst_n]
 set_input_delay 0 {*}$ring [get_ports ring_rst_n]
 
 # The core reset pin is sampled by a two-flop synchronizer on clk
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # A synchronizer input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 # The ring reset pin is sampled by a two-flop synchronizer on ring_clk
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # A synchronizer input has no hold requirement
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -121,10 +125,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Core to ring crossings go through two-flop synchronizers or carry data
 # held stable until acknowledged, so they are bounded to one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Held data and synchronizer inputs have no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core crossings are bounded the same way
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Held data and synchronizer inputs have no hold requirement
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -63,6 +63,20 @@ set tap_share   [expr {2 * $site_width / $tap_distance}]
 set core_area   [expr {($cell_area * (1 + $tap_share) + $macro_area) / $utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+
+# A speed grade drops in for the base revision, so it takes the base
+# revision's core from that floorplan and never sizes its own.
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  set outline_db [odb::dbDatabase_create]
+  odb::read_db $outline_db $::env(FLOW_OUTLINE)
+  set outline_block [[$outline_db getChip] getBlock]
+  set outline_dbu   [$outline_block getDefUnits]
+  set outline_core  [$outline_block getCoreArea]
+  set core_width  [expr {[$outline_core dx] / double($outline_dbu)}]
+  set core_height [expr {[$outline_core dy] / double($outline_dbu)}]
+  odb::dbDatabase_destroy $outline_db
+  puts "Outline from $::env(FLOW_OUTLINE)"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \

@@ -67,7 +67,7 @@ proc liberty_files {vts corner {groups {AO INVBUF OA SIMPLE SEQ}}} {
 set synth_vts       {LVT SLVT}
 set synth_flop_lib  [lindex [liberty_files LVT SS SEQ] 0]
 set gate_lib        [lindex [liberty_files RVT SS SEQ] 0]
-set clock_period    1250
+set clock_period    $::env(CORE_PERIOD)
 set abc_script      $::env(FLOW_HOME)/scripts/abc_speed.script
 set abc_driver      BUFx4_ASAP7_75t_L
 set abc_load        4

@@ -60,6 +60,7 @@ early: place
 ci:
 	$(MAKE) -j 2 function-checks place
 	$(MAKE) model-tests xcheck xcheck-selftest loop-test early scan-check eco-function-checks
+	$(MAKE) grade-function-checks early-900
 	@echo "ci: every check passed"
 
 # ------------------------------------------------------------------------------
@@ -76,13 +77,17 @@ placement-picture: place
 # Whole sign-off, outside CI
 # ------------------------------------------------------------------------------
 
-# Rebuilds both revisions to GDS, then runs the command on each and the
+# Rebuilds every configuration to GDS, then runs the command on each and the
 # project's own scripts on each final database. It takes hours. The project's
 # own checks run whatever the verdict, and the target then fails if the
 # command failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff-base signoff-eco
 
-signoff: signoff-base signoff-eco
+# The speed grade follows the 800 MHz revisions, so that no two detailed
+# routes share the machine's memory.
+signoff:
+	$(MAKE) signoff-base signoff-eco
+	$(MAKE) signoff-900
 
 signoff-base: final views
 	$(SIGNOFF) run signoff/torne_ats.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats; \

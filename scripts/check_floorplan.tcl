@@ -422,6 +422,66 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 judge grid/layers [expr {![llength $missing]}] "layers [lsort [dict keys $strap_layers]], missing $missing"
 
 # ------------------------------------------------------------------------------
+# Drop-in against the base revision
+# ------------------------------------------------------------------------------
+
+# A speed grade replaces the base revision in place, so it must keep the
+# outline, macro places and the whole supply grid of CHECK_BASE_DB.
+proc grid_shapes {some_block} {
+  set shapes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$some_block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set layer [[$sbox getBlockVia] getName]
+        } else {
+          set layer [[$sbox getTechLayer] getName]
+        }
+        lappend shapes [list $net_name $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+if {[info exists ::env(CHECK_BASE_DB)]} {
+  set base_db    [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(CHECK_BASE_DB)
+  set base_block [[$base_db getChip] getBlock]
+
+  set same_outline [expr {[box_list [$block getDieArea]] eq [box_list [$base_block getDieArea]] &&
+                          [box_list [$block getCoreArea]] eq [box_list [$base_block getCoreArea]]}]
+  judge dropin/outline $same_outline "die and core against $::env(CHECK_BASE_DB)"
+
+  set macro_faults {}
+  set base_macros 0
+  foreach base_inst [$base_block getInsts] {
+    if {![[$base_inst getMaster] isBlock]} {
+      continue
+    }
+    incr base_macros
+    set inst [$block findInst [$base_inst getName]]
+    if {$inst eq "NULL" || [$inst getLocation] ne [$base_inst getLocation] ||
+        [$inst getOrient] ne [$base_inst getOrient] ||
+        [[$inst getMaster] getName] ne [[$base_inst getMaster] getName]} {
+      lappend macro_faults [$base_inst getName]
+    }
+  }
+  judge dropin/macros [expr {$base_macros == 17 && ![llength $macro_faults]}] \
+    "$base_macros base macros, [llength $macro_faults] moved or missing [lrange $macro_faults 0 4]"
+
+  set shapes      [grid_shapes $block]
+  set base_shapes [grid_shapes $base_block]
+  judge dropin/grid [expr {$shapes eq $base_shapes}] \
+    "[llength $shapes] supply shapes against [llength $base_shapes] in the base"
+  odb::dbDatabase_destroy $base_db
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
