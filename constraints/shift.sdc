@@ -7,6 +7,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# The bounds of the crossings are one functional core period in ps, set by
+# the flow and by each sign-off configuration.
+set core_period $::env(CORE_PERIOD)
+
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
@@ -21,8 +25,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Every flop shifts from its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Every flop shifts from its scan input. The value is set on the scan flops'
+# SE pins rather than on scan_en, because a constant test enable makes the
+# kit's ICG model drop its rising clock arc, and OpenSTA would then clock
+# none of the registers behind a clock gate.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 # The tester drives the reset pins straight into both domains
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -84,6 +94,11 @@ set_input_delay  {*}$core -min 0    $scan_inputs
 set_output_delay {*}$core -max 2000 $scan_outputs
 set_output_delay {*}$core -min 0    $scan_outputs
 
+# The scan enable is driven by the tester like a scan input, and is timed
+# at the test enable pin of each clock gate.
+set_input_delay  {*}$core -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Ring clock ports
 # ------------------------------------------------------------------------------
@@ -93,7 +108,7 @@ set ring [at_mean_arrival ring_clk]
 set_input_delay  {*}$ring -max 5000 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay  {*}$ring -min 0    [get_ports {ring_in_valid ring_in_data[*]}]
 # The ring outputs are budgeted like the core ones, because in shift mode
-# the ring reset reaches them through the bypass within its 1.25 ns bound.
+# the ring reset reaches them through the bypass.
 set_output_delay {*}$ring -max 500  [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data[*]}]
 
@@ -103,23 +118,16 @@ set_output_delay {*}$ring -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[15]}]
 
 # ------------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ------------------------------------------------------------------------------
 
-# The reset pins get an arrival at their own clock edge, which OpenSTA needs
-# before the bounds below apply to them.
-set_input_delay 0 {*}$core [get_ports rst_n]
-set_input_delay 0 {*}$ring [get_ports ring_rst_n]
-
-# The core reset pin reaches the registers through the bypass and the
-# synchronizer, both bounded to one functional core period
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-# The tester holds reset steady around every shift edge
-set_false_path -hold -from [get_ports rst_n]
-# The ring reset pin is bounded the same way
-set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n]
-# The tester holds reset steady around every shift edge
-set_false_path -hold -from [get_ports ring_rst_n]
+# With scan_mode high the synchronizers are bypassed, and the tester drives
+# both reset pins in step with the shift clocks, so they are timed as clocked
+# inputs with the tester's window and keep their hold checks.
+set_input_delay  {*}$core -max 500 [get_ports rst_n]
+set_input_delay  {*}$core -min 0   [get_ports rst_n]
+set_input_delay  {*}$ring -max 500 [get_ports ring_rst_n]
+set_input_delay  {*}$ring -min 0   [get_ports ring_rst_n]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
@@ -127,10 +135,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Core to ring crossings go through two-flop synchronizers or carry data
 # held stable until acknowledged, so they are bounded to one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Held data and synchronizer inputs have no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core crossings are bounded the same way
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Held data and synchronizer inputs have no hold requirement
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

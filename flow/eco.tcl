@@ -30,14 +30,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Every wire is routed again below, from the same global route. Against the
-# trial route that the repair reads, that moves hold slack by a few ps, so
-# the margin equals the global-route stage's, which covered the move from
-# estimated to extracted wires (first percentile -8 ps).
+# Every wire is routed again below, from the same global route. From the
+# trial route's SPEF to the final one, hold slack of endpoints that the
+# repair left alone moved by -5.8 ps at worst within 20 ps of the target,
+# so the margin stays at 8 ps.
 set hold_margin 8
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# The repair can stop with an endpoint short of its margin, so it runs
+# once more when any scene is still short.
+if {[worst_hold] < $hold_margin} {
+  puts "Hold [worst_hold] ps after repair, below the $hold_margin ps margin"
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+puts "Hold [worst_hold] ps after repair"
 
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -55,7 +63,7 @@ puts "Cells added or resized: [llength $changed]"
 
 # Nets whose pins moved or changed are routed globally again. The detailed
 # route then starts afresh on every net, also when no cell changed, because
-# the route stage leaves only a trial route of one iteration.
+# the route stage leaves only a trial route of two iterations.
 source flow/eco_route.tcl
 legalize_changed $changed
 

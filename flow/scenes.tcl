@@ -55,3 +55,15 @@ proc report_scenes {stage} {
   }
   close $handle
 }
+
+# Worst hold slack over every scene, in ps
+proc worst_hold {} {
+  set worst {}
+  foreach name $::scenes {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] min]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
