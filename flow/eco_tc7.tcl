@@ -244,22 +244,29 @@ reroute_globally [dict values $touched]
 # Figures
 # ------------------------------------------------------------------------------
 
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
+# Cells added, resized and moved against the routed base
+proc base_changes {} {
+  set changes [dict create added 0 resized 0 moved 0]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      dict incr changes added
+      continue
+    }
+    lassign [dict get $::before $name] master location
     if {[[$inst getMaster] getName] ne $master} {
-      incr resized
+      dict incr changes resized
     } elseif {[$inst getLocation] ne $location} {
-      incr moved
+      dict incr changes moved
     }
   }
+  return $changes
 }
+
+set changes [base_changes]
 set figures [open $reports/eco_tc7_figures.txt w]
-foreach {figure value} [list cells_added [llength $added] cells_removed [llength $removed] \
-                          cells_resized $resized cells_moved $moved \
+foreach {figure value} [list cells_added [dict get $changes added] cells_removed [llength $removed] \
+                          cells_resized [dict get $changes resized] cells_moved [dict get $changes moved] \
                           nets_patched [dict size $touched]] {
   puts [format "%-14s %5d" $figure $value]
   puts $figures [format "%-14s %5d" $figure $value]
@@ -276,17 +283,105 @@ report_visit_order eco_grt
 
 route_detailed eco_tc7
 
-write_db $build/6_eco.odb
+# The block is written under its final name only once hold is met, so that
+# make runs a failed stage again.
+write_db $build/6_eco_routed.odb
 
 # ------------------------------------------------------------------------------
 # Timing on the new wires
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco.spef
-foreach scene $scenes {
-  read_spef -corner $scene $build/6_eco.spef
+# The constraints stay as read at the start, because reading them a second
+# time in one session moved the shift mode's slack by hundreds of ps.
+proc read_extracted {spef} {
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach scene $::scenes {
+    read_spef -corner $scene $spef
+  }
 }
+
+read_extracted $build/6_eco_routed.spef
 report_scenes eco
 report_visit_order eco
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Every wire is routed again after the repair. In the base revision's ECO
+# stage that took the worst hold slack from 8.0 ps at repair to 4.2 ps, so
+# the margin is that stage's.
+if {[worst_hold] < 0} {
+  puts "Hold [worst_hold] ps after the route"
+
+  # Repair on extracted wires
+  set present {}
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
+  set hold_margin 8
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # New cells only
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  puts "Hold buffers added: [llength $buffers]"
+
+  # Goal of the sign-off configuration
+  set cell_goal [exec python3 -c {
+import tomllib
+config = tomllib.load(open("signoff/torne_ats_eco.toml", "rb"))
+print(next(goal["max"] for goal in config["goal"] if goal["figure"] == "cells_added_or_resized"))
+}]
+  set changes [base_changes]
+  set counted [expr {[dict get $changes added] + [dict get $changes resized]}]
+  puts "Cells added or resized against the base: $counted of $cell_goal"
+  if {$counted > $cell_goal} {
+    error "The hold repair takes the ECO over its goal of $cell_goal cells added or resized"
+  }
+
+  # Placement, with every other cell locked
+  legalize_changed $buffers
+  set moved [dict get [base_changes] moved]
+  if {$moved} {
+    error "Legalization moved $moved cells of the routed base"
+  }
+
+  # Route
+  set touched {}
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  reroute_globally [dict values $touched]
+  route_detailed eco_tc7_hold
+
+  # The first extraction's parasitics would otherwise be written with the block.
+  $block destroyParasitics [$block getNets]
+  write_db $build/6_eco_routed.odb
+
+  read_extracted $build/6_eco_routed.spef
+  report_scenes eco_hold
+  report_visit_order eco_hold
+}
+
+# ------------------------------------------------------------------------------
+# Hold check
+# ------------------------------------------------------------------------------
+
+if {[worst_hold] < 0} {
+  error "Hold [worst_hold] ps below zero after the repair"
+}
+puts "Hold slack is at or above zero in every scene"
+file rename -force $build/6_eco_routed.odb $build/6_eco.odb
+file rename -force $build/6_eco_routed.spef $build/6_eco.spef
