@@ -128,5 +128,5 @@ include mk/checks.mk
 include tests/loop/loop.mk
 include tests/scan/scan.mk
 include mk/eco.mk
-include mk/handoff.mk
 include mk/grade.mk
+include mk/handoff.mk
