@@ -180,12 +180,22 @@ between early and late. They are the same in both modes.
 The session that writes the functional hand-off SDC (section 10.5) measures
 the same figures and prints them at the head of the file. In the shift mode
 OpenSTA does not clock the registers behind the clock gates, so the shift SDC
-prints a mean of ``clk`` without them. On the final database of the fourth
-pass (commit 950c7d6+) and its SPEF, with the shift constraints read in
-OpenROAD one corner at a time, that mean was 355.8, 270.5 and 223.1 ps at SS,
-TT and FF. Measured in the same way on the final database of the ECO revision
-of commit 34f66d0, it was 356.0, 270.6 and 223.2 ps. It was not measured on
-the databases of the release run.
+prints a mean of ``clk`` without them, over 4,055 of the 9,730 registers of
+``clk``. That mean was measured on the final databases of the release run
+(commit 8e49630) and their SPEF by ``scripts/mode_clocks.tcl``, which reads
+the committed shift constraints in OpenROAD with the cell libraries of one
+corner at a time. The figures are listed below. The shift SDC of each
+revision's hand-off views prints the same figures, and the mean of
+``ring_clk`` is the same as in the functional mode.
+
+.. table:: Mean shift-mode arrival of ``clk`` without the gated registers, release run
+
+   ============== ========== ========== ==========
+   Revision       SS         TT         FF
+   ============== ========== ========== ==========
+   base           356.1 ps   270.7 ps   223.3 ps
+   ECO revision   356.0 ps   270.6 ps   223.2 ps
+   ============== ========== ========== ==========
 
 The project's clock report (``make clock-report``) estimates the wires from
 placement and keeps the 17 SRAM clock pins apart, because they are clocked
@@ -271,55 +281,58 @@ change at the clock edge, and its outputs are held only up to that edge. A
 neighbour with a hold requirement at its inputs must cover it on its side.
 
 The worst slack of each interface of the base revision is listed below, in
-the functional mode, setup at SS and hold at FF, where each is smallest. It
-is taken from the endpoint slacks of the base revision's sign-off in the
-release run, on the final database and its SPEF. In the fourth pass (commit
-950c7d6+) the inputs were also checked in OpenROAD on the same database, SPEF
-and functional constraints, with the worst path from each group of input
-ports, which gave the same figures. That check was not repeated on the
-release run.
+the functional mode, setup at SS and hold at FF, where each is smallest. The
+sign-off figures are taken from the endpoint slacks of the base revision's
+sign-off in the release run (commit 8e49630), on the final database and its
+SPEF, by ``scripts/port_slack.py``. Because the sign-off keeps only the worst
+path of each endpoint, every interface was also timed in OpenROAD by
+``scripts/port_slack.tcl`` on the same database, SPEF and committed
+functional constraints, with the cell libraries of one corner at a time and
+the worst path from or to each group of ports. Both give the same figures,
+with the same start and end points.
 
-.. table:: Worst port slack, base revision
+.. table:: Worst port slack, base revision, release run
 
-   ====================================== ============ ============
-   Ports                                  Setup, SS    Hold, FF
-   ====================================== ============ ============
-   ``desc_valid``, ``desc_data``,         +297.6 ps    +14.8 ps
+   ====================================== ============ ============ ============ ============
+   Ports                                  Setup, SS    Setup, SS    Hold, FF     Hold, FF
+                                          sign-off     OpenROAD     sign-off     OpenROAD
+   ====================================== ============ ============ ============ ============
+   ``desc_valid``, ``desc_data``,         +297.6 ps    +297.6 ps    +14.8 ps     +14.8 ps
    ``time_now``
-   ``desc_ready``                         +413.4 ps    +68.4 ps
-   ``relg_ready``                         +358.0 ps    +14.9 ps
-   ``relg_valid``, ``relg_data``          +231.0 ps    +44.2 ps
-   ``drop_valid``, ``drop_pointer``       +333.7 ps    +54.7 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,525.9 ps  +12.7 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,686.9 ps  +36.6 ps
-   ====================================== ============ ============
+   ``desc_ready``                         +413.4 ps    +413.4 ps    +68.4 ps     +68.4 ps
+   ``relg_ready``                         +358.0 ps    +358.0 ps    +14.9 ps     +14.9 ps
+   ``relg_valid``, ``relg_data``          +231.0 ps    +231.0 ps    +44.2 ps     +44.2 ps
+   ``drop_valid``, ``drop_pointer``       +333.7 ps    +333.7 ps    +54.7 ps     +54.7 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,525.9 ps  +4,525.9 ps  +12.7 ps     +12.7 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,686.9 ps  +4,686.9 ps  +36.6 ps     +36.6 ps
+   ====================================== ============ ============ ============ ============
 
 The tightest output is ``rel3_valid``, on its path from the synchronized core
 reset register, because the 625 ps output delay leaves the least room.
 
-The worst slack of each interface of the ECO revision is listed below. It is
-taken in the same way from the endpoint slacks of the ECO revision's
-sign-off in the release run. The check in OpenROAD on the final database of
-commit 34f66d0, its SPEF and the functional constraints gave the same figures
-as that run's endpoint slacks, and it was not repeated on the release run.
-Every worst path starts and ends where it does in the base revision, except
-that the worst ring input setup path ends at another bit of the same
-register.
+The worst slack of each interface of the ECO revision is listed below. It was
+measured in the same two ways on the ECO revision's final database of the
+release run and taken from its sign-off in that run. Both give the same
+figures and paths to within 0.1 ps, and the sign-off gives the setup slack of
+the descriptor inputs as 298.05 ps before rounding. Every worst
+path starts and ends where it does in the base revision, except that the
+worst ring input setup path ends at another bit of the same register.
 
-.. table:: Worst port slack, ECO revision
+.. table:: Worst port slack, ECO revision, release run
 
-   ====================================== ============ ============
-   Ports                                  Setup, SS    Hold, FF
-   ====================================== ============ ============
-   ``desc_valid``, ``desc_data``,         +298.0 ps    +12.7 ps
+   ====================================== ============ ============ ============ ============
+   Ports                                  Setup, SS    Setup, SS    Hold, FF     Hold, FF
+                                          sign-off     OpenROAD     sign-off     OpenROAD
+   ====================================== ============ ============ ============ ============
+   ``desc_valid``, ``desc_data``,         +298.0 ps    +298.1 ps    +12.7 ps     +12.7 ps
    ``time_now``
-   ``desc_ready``                         +411.8 ps    +70.1 ps
-   ``relg_ready``                         +358.8 ps    +12.6 ps
-   ``relg_valid``, ``relg_data``          +227.5 ps    +45.2 ps
-   ``drop_valid``, ``drop_pointer``       +334.7 ps    +56.1 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,530.3 ps  +12.7 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,687.7 ps  +36.6 ps
-   ====================================== ============ ============
+   ``desc_ready``                         +411.8 ps    +411.8 ps    +70.1 ps     +70.1 ps
+   ``relg_ready``                         +358.8 ps    +358.8 ps    +12.6 ps     +12.6 ps
+   ``relg_valid``, ``relg_data``          +227.5 ps    +227.5 ps    +45.2 ps     +45.2 ps
+   ``drop_valid``, ``drop_pointer``       +334.7 ps    +334.7 ps    +56.1 ps     +56.1 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,530.3 ps  +4,530.3 ps  +12.7 ps     +12.7 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,687.7 ps  +4,687.7 ps  +36.6 ps     +36.6 ps
+   ====================================== ============ ============ ============ ============
 
 5.2 Descriptor handshake
 ------------------------
@@ -618,9 +631,12 @@ listed below.
    ========= =========================================== ===================================================
 
 ``make handoff`` wrote the views of both revisions from the final databases
-of the release run, on commit 8e49630, in 4 min 25 s. The checks of the views
-that this section reports were made on views written from the final database
-of the third pass, and were not repeated on these views.
+of the release run, on commit 8e49630, in 4 min 25 s. The checks that this
+section reports were made on these views of both revisions.
+``scripts/view_files.py`` compares the layout, abstract, timing view headers,
+netlist and SPEF with the revision's final database and DEF, and all 17 of
+its checks passed for each revision. ``scripts/view_timing.tcl`` times the
+views in plain OpenSTA, and its figures are given in sections 10.3 and 10.5.
 
 The corners of the views are those of the kit's cell libraries, as listed
 below. The SRAM macros have one typical view, which every corner uses with
@@ -658,6 +674,10 @@ The LEF is written by ``write_abstract_lef -bloat_occupied_layers`` on the
 final database. It holds the outline of the die, the 338 signal pins as
 placed, the ``VDD`` and ``VSS`` pins as the M8 and M9 straps of section 7.1,
 and an obstruction over the whole outline on every layer that the block uses.
+In the views of the release run every signal pin has the shape and position
+of its pin in the final DEF, each supply net has 7 straps on M8 and 10 on
+M9, and the obstruction covers the die on M1 to M9 and on the six
+threshold-voltage implant layers.
 
 10.3 Timing views
 -----------------
@@ -677,10 +697,16 @@ and operating conditions are copied from the corner's cell library, because
 ``write_timing_model`` labels every view 0.70 V and 25 C.
 
 The views model the functional mode only. The shift mode is timed at the chip
-level with the netlist, the SPEF and the shift SDC. In the third pass, the SS
-view at a test top with an ideal clock gave output arrivals 13 to 17 ps
-earlier than the flat timing of the block, mostly the delay of the assumed
-driver on ``clk``, which the view leaves to the chip.
+level with the netlist, the SPEF and the shift SDC. Each view of the release
+run loads in OpenSTA. Its clock pins carry the insertion delay as clock tree
+arcs, which OpenSTA counts only when the clock is propagated, so the chip
+must propagate its clocks into the view. At a test top with the clocks
+propagated from an ideal edge at the pins, the SS view of the base revision
+gives output arrivals that are 35.1 to 47.4 ps earlier on ``clk`` and 16.8
+to 24.7 ps earlier on ``ring_clk`` than the flat timing of the block with
+the hand-off SDC. The difference includes the 24 ps of the assumed driver on
+each clock pin, which the view leaves to the chip. The ECO revision's SS
+view gives 35.1 to 47.6 ps and 16.8 to 24.6 ps.
 
 10.4 Netlist and SPEF
 ---------------------
@@ -689,7 +715,10 @@ The netlist is the final database written without fill and tap cells and
 without supply connections. The SPEF is extracted once by OpenROAD with the
 kit's extraction rules (``rcx_patterns.rules``). The kit has one set of
 rules, with no corner of its own, so the three SPEF files of a revision are
-the same file, byte for byte. The corners differ in the cells only.
+the same file, byte for byte. The corners differ in the cells only. In the
+views of the release run the netlist and every SPEF file equal the final
+stage's files byte for byte, and the netlist holds no tap or fill cell and
+no supply net.
 
 10.5 Constraints
 ----------------
@@ -703,27 +732,57 @@ session that holds the final database, its SPEF and the libraries of SS, TT
 and FF together, after the committed constraints have been read. Each port
 delay then names its reference register clock pin directly, and the files need
 no helper. The register is chosen against the mean arrival of every corner at
-once, so one file serves all three corners. In the functional file of the
-third pass it lies within 0.5 ps of each corner's mean. In the shift file it
-lies within 0.5 ps of the mean that OpenSTA sees in that mode, and within
-1.6 ps of the mean over every register, because OpenSTA leaves out the gated
-registers (see below). The head of each file names the database it was
-resolved on and the mean arrivals that the session measured.
+once, so one file serves all three corners. The head of each file names the
+database it was resolved on and the mean arrivals that the session measured.
+In the files of the release run, measured by ``scripts/mode_clocks.tcl`` at
+each corner, the functional reference registers lie within 0.21 ps of each
+corner's mean in both revisions. The shift reference register of ``clk``
+lies within 0.11 ps of the mean that OpenSTA sees in that mode, and 1.0 to
+1.1 ps (SS), 2.2 to 2.3 ps (TT) and 2.6 ps (FF) later than the mean over
+every register, because OpenSTA leaves out the gated registers (see below).
 
 The hand-off SDC holds the input drivers and output loads of section 5.1, the
 case analysis of its mode, the derates, the crossing bounds and the reset
 exceptions of the committed constraints. It is in ps and fF, and it names the
-macros' derates by their kit library names (``fakeram_256x64`` and so on). In
-the third pass, the files read back in OpenSTA on the hand-off netlist and SPEF
-gave the setup and hold slack of the final stage to within 0.6 ps at SS and
-FF in both modes.
+macros' derates by their kit library names (``fakeram_256x64`` and so on).
+The files of the release run were read back in plain OpenSTA on the hand-off
+netlist and SPEF of each revision, one corner at a time. The worst slacks
+are listed below beside those of the final stage and of the sign-off.
+
+.. table:: Worst slack of the hand-off views read back, release run (ps)
+
+   ============== ================ ======================== ========================
+   Mode, corner   Check            Base: views, final,      ECO: views, final,
+                                   sign-off                 sign-off
+   ============== ================ ======================== ========================
+   func, SS       setup            136.2, 136.2, 136.2      134.3, 134.3, 134.3
+   func, SS       hold             16.7, 12.6, 16.8         17.2, 12.7, 18.1
+   func, FF       setup            363.8, 366.4, 363.9      360.6, 363.5, 362.1
+   func, FF       hold             4.2, 4.2, 4.2            4.4, 4.4, 4.4
+   shift, SS      setup            67.4, 67.4, 69.4         65.5, 65.5, 68.0
+   shift, SS      hold             16.9, 16.9, 16.8         17.8, 17.8, 18.1
+   shift, FF      setup            318.5, 318.5, 321.7      316.1, 316.0, 317.5
+   shift, FF      hold             4.3, 4.3, 4.2            5.9, 5.9, 4.4
+   ============== ================ ======================== ========================
+
+Six of the eight figures of each revision agree with the final stage to
+within 0.1 ps. The functional hold at SS reads 4.1 and 4.5 ps higher and the
+functional setup at FF 2.6 and 2.9 ps lower than the final stage, whose
+session times both modes at SS and FF together. In the functional mode the
+views agree with the sign-off to within 0.9 ps at SS and 1.5 ps at FF. The
+shift setup reads 1.4 to 3.2 ps lower than the sign-off. These differences
+were not traced further.
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held at
 1. In the shift mode it therefore leaves the registers behind the clock gates
 unclocked, and 5,675 endpoints of the third pass are unconstrained there. They
 are the gated registers themselves and the registers and scan outputs that
 follow them along the chains. That holds for the committed constraints as
-well. The block's sign-off times those registers itself, and a
+well. Measured again on the release run with the constraints of commit
+8e49630, 5,675 of the 9,841 registers are unclocked and 5,675 endpoints are
+unconstrained in each revision, at SS, TT and FF with the committed shift
+constraints in OpenROAD and at SS and FF with the hand-off shift SDC in
+plain OpenSTA. The block's sign-off times those registers itself, and a
 chip-level run in OpenSTA shows the same gap.
 
 11 Functional ECO revision
