@@ -110,6 +110,13 @@ name      = "ring_out_*"
 modes     = ["shift"]
 output_ns = [0.0, 0.5]
 
+# With scan_mode high the reset synchronizers are bypassed, and the tester
+# drives both reset pins in the same window as its other inputs.
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
