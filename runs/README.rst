@@ -12,8 +12,9 @@ is at SS (0.63 V, 100 C) with the functional SDC, and hold is the worse of
 SS and FF. Before clock tree synthesis clocks are ideal, and until routing
 parasitics are estimated from placement. A dash means
 that the run did not reach the stage that gives the figure, and a commit
-marked with + ran with uncommitted changes on top of it. Records of the runs
-that decided something are listed after the table.
+marked with + ran with uncommitted changes on top of it. Rows named 900
+are the 900 MHz speed grade, timed at its period of 1,111 ps. Records of the
+runs that decided something are listed after the table.
 
 .. table:: Runs
 
@@ -52,6 +53,9 @@ that decided something are listed after the table.
    release sign-off          8e49630  final          +136.2    0         +4.2      0                 0      8,729
    release class-7 ECO stage 8e49630  ECO route      +134.3    0         +4.4      0                 0      -
    release class-7 sign-off  8e49630  final          +134.3    0         +4.4      0                 0      8,738
+   900 plan, release base    8e49630  timing only    -2.8      -7.4      -         -                 -      -
+   900 first clock tree      fa0c7a2+ clock tree     +41.5     0         +2.1      -                 -      -
+   900 first global route    fa0c7a2+ global route   +5.2      0         +7.7      0                 -      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:
@@ -69,3 +73,5 @@ Records:
 - Fourth pass from the clock tree to sign-off (``fourth_pass_to_gds.rst``)
 - Class-7 override ECO on the signed-off base (``eco_tc7.rst``)
 - Release 1.0: both revisions from an empty build folder (``release_1_0.rst``)
+- Hold drift from the trial route to the final route (``hold_drift.rst``)
+- 900 MHz speed grade: plan from the release 1.0 database (``speed_grade_plan.rst``)
