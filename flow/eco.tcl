@@ -36,6 +36,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # so the margin stays at 8 ps.
 set hold_margin 8
 global_route -start_incremental
+
+# Slew and load are repaired on the trial route's wires, with a margin for
+# the final route. The scan enable tree is live only in the shift scenes,
+# and a branch of 75 SE pins on one buffer ended at 343 ps against the
+# 320 ps limit when nothing repaired it here.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
