@@ -229,6 +229,29 @@ so the difference holds the changes between the passes as well as the wires
 and the clock tree. The shortest hold paths are scan connections into the SI
 pins of the loop registers, which are still timed in functional mode.
 
+The same target ran on the final database of the 900 MHz speed grade from
+its release run (commit 49ca5c9, record Release 1.1), with the speed grade's
+period (``CORE_PERIOD=1111``) and that run's final SPEF:
+
+::
+
+   make loop-routed CORE_PERIOD=1111 LOOP_BUILD=build/loop_900 \
+     LOOP_ROUTED_DATABASE=build/flow_900/6_final.odb LOOP_ROUTED_SPEF=build/flow_900/6_final.spef
+
+   LOOP routed ss setup loop slack 183.9 ps depth 17 from u_shaper_update.bucket_state[0]_reg to u_shaper_update.result_eligibility[13]_reg/D
+   LOOP routed ss setup worst slack 92.6 ps depth 18 from u_shaper_update.bucket_from_forward_reg to u_shaper_update.result_eligibility[1]_reg/D
+   LOOP routed ss hold loop slack 56.6 ps depth 0 from u_shaper_update.bucket_state[29]_reg to u_shaper_update.bucket_state[28]_reg/SI
+   LOOP routed ss hold worst slack 39.5 ps depth 0 from u_shaper_update.bucket_retire[2]_reg to u_shaper_update.bucket_state[1]_reg/SI
+   LOOP routed ff setup loop slack 555.9 ps depth 17 from u_shaper_update.bucket_state[0]_reg to u_shaper_update.result_eligibility[13]_reg/D
+   LOOP routed ff setup worst slack 508.1 ps depth 18 from u_shaper_update.bucket_from_forward_reg to u_shaper_update.result_eligibility[1]_reg/D
+   LOOP routed ff hold loop slack 22.5 ps depth 0 from u_shaper_update.bucket_state[29]_reg to u_shaper_update.bucket_state[28]_reg/SI
+   LOOP routed ff hold worst slack 13.3 ps depth 0 from u_shaper_update.bucket_retire[2]_reg to u_shaper_update.bucket_state[1]_reg/SI
+
+At 1,111 ps the loop path keeps 183.9 ps at SS, against 284.1 ps of the base
+revision at 1,250 ps. The period is 139 ps shorter and the slack 100.2 ps
+smaller, because the flow at the new period made the loop path 38.8 ps
+faster. The worst path into the loop keeps 92.6 ps.
+
 8 Not checked
 =============
 
