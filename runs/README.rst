@@ -56,6 +56,11 @@ runs that decided something are listed after the table.
    900 plan, release base    8e49630  timing only    -2.8      -7.4      -         -                 -      -
    900 first clock tree      fa0c7a2+ clock tree     +41.5     0         +2.1      -                 -      -
    900 first global route    fa0c7a2+ global route   +5.2      0         +7.7      0                 -      -
+   900 release 1 trial route 0603411  route          +53.9     0         -3.4      0                 2,394  -
+   900 release 1 sign-off    0603411  final          +47.5     0         +3.4      0                 0      8,705
+   900 release 2 trial route 49ca5c9  route          +53.9     0         -3.4      0                 2,394  -
+   900 release 2 ECO stage   49ca5c9  ECO route      +53.4     0         +6.4      0                 0      -
+   900 release 2 sign-off    49ca5c9  final          +49.8     0         +6.4      0                 0      8,706
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:
@@ -75,3 +80,4 @@ Records:
 - Release 1.0: both revisions from an empty build folder (``release_1_0.rst``)
 - Hold drift from the trial route to the final route (``hold_drift.rst``)
 - 900 MHz speed grade: plan from the release 1.0 database (``speed_grade_plan.rst``)
+- Release 1.1: the 900 MHz speed grade from an empty build folder (``release_1_1.rst``)

@@ -127,8 +127,11 @@ database.
    global route      +5.2 ps            -56.2 ps           +7.7 ps
    ================= ================== ================== =================
 
-That run (commit fa0c7a2 with the committed shift constraints of release
-1.0 at the new bound) shows the functional mode close to the base revision's
-path at global route, where the base revision had +70.7 ps at 1,250 ps and
-gained about 64 ps from the route. The shift mode's misses are the reset
-paths above.
+That run (commit fa0c7a2, with the shift constraints of release 1.0 and
+their bounds set to one core period) shows the functional mode close to the
+base revision's path at global route, where the base revision had +70.7 ps
+at 1,250 ps and gained about 64 ps from the route. The shift mode's misses
+are the reset paths above. With the new shift constraints the release runs
+reached +4.8 ps func SS setup and +7.6 ps hold at global route, and +53.9 ps
+setup on the trial route, and the speed grade was signed off at +49.8 ps
+(record Release 1.1: the 900 MHz speed grade from an empty build folder).

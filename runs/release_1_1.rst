@@ -1,0 +1,146 @@
+.. ============================================================================
+.. release_1_1.rst
+.. Release 1.1: the 900 MHz speed grade from an empty build folder
+.. ============================================================================
+
+===============================================================
+Release 1.1: the 900 MHz speed grade from an empty build folder
+===============================================================
+
+Release 1.1 adds the 900 MHz speed grade ``torne_ats_900`` of the base
+revision. It has the base revision's RTL, outline, pins, macro places and
+supply grid, and its own clock of 1,111 ps. Each release run below started
+from a fresh clone of one commit, with ``build`` a link to an empty folder
+and the locked limits beside the clone, and ran
+``make signoff-900 SIGNOFF_FLAGS=--record``. That target builds the base
+revision up to its power grid stage (the speed grade's outline and the start
+of its drop-in check), then the speed grade from its RTL to GDS, runs
+``signoff run`` with ``--record``, and runs the project's own checks on the
+final database.
+
+First release run
+=================
+
+The first run started on commit 79714af at 23:55 UTC. During its global
+placement the clone was moved forward to commit 0603411. The commits between
+them changed only the integration notes, five new measurement scripts and
+the sign-off configuration (the shift budget of the reset pins), which no
+flow stage reads. The make
+ended at 01:47 UTC (1 h 52 min).
+
+.. table:: Stage times of the first release run
+
+   ============================================= ======== =========
+   Stage                                         Threads  Time
+   ============================================= ======== =========
+   base revision, synthesis to power grid        8        2.3 min
+   synthesis to global route (10 stages)         8        19.4 min
+   trial route and extraction                    14       24.1 min
+   ECO stage (repair, route of every net)        14       42.5 min
+   final stage, GDS, views, picture              8        5.7 min
+   sign-off and project checks                   12       about 12 min
+   ============================================= ======== =========
+
+The sign-off gave SIGNOFF FAIL with 28 checks passed and one failed:
+electrical. Ten pins at SS were above the 320 ps slew limit, on a net of
+nine loads driven by ``u_enqueue._8060_`` (AO21x1, 29.2 fF, 366 ps), and up
+to 23 SE pins at FF on a branch of the scan enable tree, where one BUFx24
+drove 75 SE pins of release group 0 (343 ps). The scan enable tree used to
+be constant in both modes of the flow's sessions, and no stage repaired its
+slew. With the new shift constraints it is timed in the shift mode. No
+stage after the global route repaired slew either, so the ECO stage now
+runs ``repair_design`` with 10% margins on slew and load on the trial
+route's wires before its timing repair (commit 49ca5c9).
+
+Every other check passed, among them frozen (8 of 8 against the base
+revision's power grid stage), goals (5 of 5), slack (36 of 36), equiv and
+LVS. Its figures are given below beside those of the second run.
+
+Second release run
+==================
+
+The second run started on commit 49ca5c9 at 01:49 UTC in a fresh clone
+and ended at 03:50 UTC (2 h 1 min), with exit status 0. Every stage up to
+the trial route gave the same figures as in the first run, and its trial
+route had the same slack (func SS +53.9 ps, hold at FF -3.4 ps). In the ECO
+stage ``repair_design`` found the two slew misses, inserted 3 buffers on the
+two nets and resized one cell. The hold repair inserted 456 buffers and
+reached +8.02 ps, so it did not run a second time. The route of every net
+took 38.4 min on 14 threads with a peak of 28.4 GB, and ended with no
+violation.
+
+.. table:: Stage times of the second release run
+
+   ============================================= ======== =========
+   Stage                                         Threads  Time
+   ============================================= ======== =========
+   base revision, synthesis to power grid        8        2.2 min
+   synthesis to global route (10 stages)         8        21.0 min
+   trial route and extraction                    14       28.6 min
+   ECO stage (repair, route of every net)        14       47.0 min
+   final stage, GDS, views, picture              8        6.5 min
+   sign-off and project checks                   12       about 15 min
+   ============================================= ======== =========
+
+``signoff run signoff/torne_ats_900.toml -j 12 --record`` gave SIGNOFF PASS
+with 29 checks passed, among them lock (3 of 3), frozen (8 of 8 against the
+base revision's power grid stage of the same run), goals (5 of 5, with the
+die of 33,548 um2), electrical (13 of 13) and equiv (6 of 6), and antenna,
+rebuilt, levels, faults and record not applicable. The project's own checks
+passed in the same make: the four-state check and its counter-test, the
+floorplan and scan target check on the final database with the drop-in
+items (29 of 29; 0 of 17 macros moved and 77,473 supply shapes equal), the
+clock report (register skew 38.6 ps at SS and 31.1 ps at FF, against
+55.6 ps) and the scan shift through all 16 chains (17 of 17).
+
+.. table:: Speed grade, both release runs
+
+   =============================== ================== ==================
+   Figure                          0603411 (first)    49ca5c9 (second)
+   =============================== ================== ==================
+   verdict                         FAIL (electrical)  PASS
+   setup, func SS                  +47.5 ps           +49.8 ps
+   setup, shift SS                 +865.9 ps          +869.7 ps
+   hold, SS / TT / FF              +16.3 / +13.0 /    +13.9 / +12.3 /
+                                   +3.4 ps            +6.4 ps
+   port skew, worst                21.5 ps            21.6 ps
+   skew over the tree, SS          41.9 ps            41.9 ps
+   clock slew, TT                  44.6 ps            43.4 ps
+   static drop, worse rail         2.37%              2.37%
+   power, workload at TT           125.8 mW           125.8 mW
+   placed cells                    55,298             55,311
+   SLVT share                      17.3%              17.3%
+   utilization                     58.3%              58.3%
+   wire                            412,516 um         412,514 um
+   vias                            627,567            627,335
+   =============================== ================== ==================
+
+Slack, drop and power figures that touch the SRAMs rest on their
+typical-only views and are estimates. The worst functional setup path runs
+from the synchronized core reset register to ``rel1_valid``. The loop record
+gives the shaper loop's slack on this database (183.9 ps at SS).
+
+RELEASE_CHECK
+
+What was not checked
+====================
+
+- The two 800 MHz revisions have not been rebuilt on this release's
+  commit. Their inputs changed since release 1.0 (the period variable, the
+  shift constraints, the ECO stage's slew and second hold repair, and the
+  class-7 stage's hold check and repair), so their release run
+  (``make signoff-base signoff-eco`` from an empty build folder) is still
+  to be made. The class-7 stage's routed repair branch has never run: its
+  check was run on the release 1.0 ECO database and its repair up to the
+  route on a copy.
+- The shift constraints clock every register only if its scan cell's name
+  starts with SDF. A scan cell of another name would keep its SE pin free,
+  which is pessimistic. The written hand-off shift SDC holds one case line
+  per scan flop (about 1 MB).
+- The hand-off views read back in plain OpenSTA give 3.6 ps more setup than
+  the sign-off on the ``rel1_valid`` path and 3.3 ps less hold at SS, and
+  the timing view's outputs are 36 to 49 ps earlier than flat timing at SS.
+  Neither difference was traced (integration notes, section 12.7).
+- The two runs' trial routes gave the same slack and the same 2,394
+  markers. Their final routes are not a repeat test, because the second
+  run's ECO stage repaired slew as well.
