@@ -452,3 +452,87 @@ the five faulty copies fails the cases that the plan names.
      - minor
      - The plan says three checks in two runs.
      - None, text only.
+
+7 Review of release 1.0
+=======================
+
+Release 1.0 (both 800 MHz revisions, commit 8e49630) was reviewed after its
+release run, against its constraints, flow, records and integration notes.
+The findings are listed below, with the run that covers each fix.
+
+.. list-table:: Findings on release 1.0
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - In the shift mode ``scan_en`` was held at 1 by case analysis, and
+       the kit's ICG model then passes no rising edge in OpenSTA. With the
+       hand-off netlist, SPEF and shift SDC, 5,675 endpoints of the gated
+       registers and the chain flops after them were unconstrained, so
+       the chip got an untimed shift mode for them.
+     - serious
+     - The shift constraints hold the scan flops' SE pins at 1 instead of
+       the port, and time ``scan_en`` at each clock gate's test enable as
+       a tester input.
+     - ``scripts/view_timing.tcl`` on the hand-off netlist and SPEF of
+       release 1.0 with shift constraints written by ``flow/views.tcl``
+       from those of release 1.1: 0 unconstrained endpoints at SS and FF
+       for both 800 MHz revisions, against 5,675 with the constraints of
+       release 1.0.
+       The speed grade's hand-off views of its release run (commit
+       49ca5c9): 0 at SS and FF in both modes.
+   * - G2
+     - The class-7 ECO stage routed every net again and repaired no hold
+       afterwards, so the ECO revision's +4.4 ps hold at FF rested on the
+       base ECO stage's 8 ps margin.
+     - medium
+     - The stage extracts its own route, checks hold at SS and FF in both
+       modes, repairs a miss with an 8 ps margin and routes the new
+       buffers' nets, and fails below zero or above the ECO's cell goal.
+     - The stage's check on the release 1.0 ECO database gave +12.7,
+       +4.4, +17.8 and +5.9 ps in the func SS, func FF, shift SS and
+       shift FF scenes, and failed on the base's trial route (-4.6 ps). A
+       run with a raised trigger repaired 40 endpoints with 40 buffers
+       and moved no base cell, up to the route. The routed repair branch
+       has not run.
+       The whole stage runs in the ECO revision's release 1.1 run, which
+       has not been made.
+   * - G3
+     - Integration notes sections 3, 5.1 and 10 gave figures of earlier
+       passes, not of the release run.
+     - minor
+     - Each figure was measured again on the release's databases and views
+       by a committed script, and on the speed grade's.
+     - ``scripts/mode_clocks.tcl``, ``scripts/port_slack.tcl``,
+       ``scripts/port_slack.py``, ``scripts/view_files.py`` and
+       ``scripts/view_timing.tcl`` on the release 1.0 databases and
+       views.
+       The same scripts on the speed grade's release run (commit 49ca5c9,
+       integration notes section 12).
+   * - G4
+     - The ECO stage's 8 ps hold margin rested on the trial route's
+       parasitics, and its change to the final parasitics had not been
+       measured.
+     - medium
+     - The change of hold slack from the trial route's SPEF to the final
+       SPEF was measured over the endpoints that the repair did not touch.
+       The margin stays at 8 ps, and the repair runs once more when a
+       scene is still short of it.
+     - ``scripts/hold_drift.tcl`` and ``scripts/hold_drift.py`` on the
+       release 1.0 trial and final routes (run record Hold drift from the
+       trial route to the final route): -5.8 ps at worst at FF within
+       20 ps of the target, -7.84 ps over every untouched endpoint.
+   * - G5
+     - The README said that commit 8e49630 carries the annotated tag
+       ``v1.0``, but a fresh clone of main holds no tag.
+     - minor
+     - Each release is named by its commit in the README and its release
+       record. A fresh clone of main after landing held no tag, so no tag
+       is claimed.
+     - Fresh clone of main at the start of release 1.1 work (``git tag``
+       lists nothing).
