@@ -25,6 +25,10 @@ revision ``torne_ats-eco`` adds the traffic-class-7 override of section 11.
 Both keep the module name ``torne_ats``, so the chip instantiates either one
 in the same way.
 
+A third configuration, the 900 MHz speed grade ``torne_ats_900``, implements
+the RTL of the base revision again at a core period of 1.111 ns, in the same
+outline and with the same pins and supply pins. Section 12 describes it.
+
 Both revisions were built from an empty build folder and signed off in one
 run of ``make -j2 signoff`` on commit 8e49630, the release run (run record
 Release 1.0: both revisions from an empty build folder). Up to the global
@@ -783,7 +787,19 @@ well. Measured again on the release run with the constraints of commit
 unconstrained in each revision, at SS, TT and FF with the committed shift
 constraints in OpenROAD and at SS and FF with the hand-off shift SDC in
 plain OpenSTA. The block's sign-off times those registers itself, and a
-chip-level run in OpenSTA shows the same gap.
+chip-level run in OpenSTA with the views of release 1.0 shows the same gap.
+
+The shift constraints of release 1.1 hold the scan flops' SE pins at 1
+instead of ``scan_en``, so the clock passes every gate and ``scan_en`` is
+timed at each gate's test enable. Shift SDC files written from the final
+databases of the release 1.0 run with these constraints, by
+``flow/views.tcl`` as ``make handoff`` does, leave no endpoint unconstrained
+at SS and FF in either revision when read with the hand-off netlist and SPEF
+by ``scripts/view_timing.tcl``. On those databases the new hold check of
+``rst_n`` to ``u_core_reset.stage0_q_reg/D`` reads -24.7 ps at SS (base) and
+-25.3 ps (ECO revision), which the flow's hold repair now sees in its shift
+scenes. Views of both revisions with these constraints follow from their
+release 1.1 run.
 
 11 Functional ECO revision
 ==========================
@@ -810,3 +826,329 @@ sign-off in the release run passed the frozen check with 11 of 11 items, with
 108 cells added, 8 removed and none resized or moved. Its layout, timing and power
 figures are given beside those of the base revision in sections 1.1, 3, 5.1,
 7.2 and 7.3.
+
+12 900 MHz speed grade
+======================
+
+The speed grade ``torne_ats_900`` is the RTL of the base revision implemented
+again at a core clock of 900 MHz (1.111 ns). It is placed and routed in the
+outline of the base revision, with the same pins, macro places and supply
+grid, so that the chip can take either grade in place of the other. Its
+sign-off configuration is ``signoff/torne_ats_900.toml``, which holds the same
+limits as the base revision apart from the period and the crossing bound.
+``make final-900`` builds its final database and GDS under ``build/flow_900``,
+``make signoff-900`` signs it off, and ``make handoff-torne_ats_900`` writes
+its views under ``build/handoff/torne_ats_900/``.
+
+The figures of this section come from the speed grade's release run, one
+``make signoff-900 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 49ca5c9
+with an empty build folder. Its sign-off gave SIGNOFF PASS with 29 checks
+passed, and the speed grade is signed off. Antenna, rebuilt, levels, faults
+and record were not applicable. The project's own checks on the final database
+passed in the same run: the four-state check after reset and its counter-test,
+the floorplan check, the clock report and the shift simulation through all 16
+chains (17 of 17 checks).
+
+Sign-off figures are taken from that run's sign-off. The other figures were
+measured on its final database, SPEF and hand-off views at a core period of
+1,111 ps with the scripts of sections 3, 5.1 and 10. An earlier release run on
+commit 0603411 failed the sign-off's electrical check on the slew of two nets,
+which the ECO stage of commit 49ca5c9 now repairs (run record Release 1.1).
+
+12.1 Drop-in
+------------
+
+The items below are the same as in the base revision. The sign-off holds the
+outline, the pins, their order, the ports and the layers V7 to M9 frozen
+against the power grid stage of the base revision, built in the same run. Its
+frozen check passed 8 of 8 items.
+
+.. table:: Items shared with the base revision
+
+   ======================== ======================================= ==============================
+   Item                     Speed grade                             Held by
+   ======================== ======================================= ==============================
+   module and ports         ``torne_ats``, 338 signal pins          RTL of the base revision,
+                                                                    frozen check
+   outline                  die 223.074 x 150.390 um (section 6.1)  core of the base floorplan,
+                                                                    frozen check
+   signal pins              layers, shapes, places and order of     floorplan script, frozen check
+                            section 6.2
+   macros                   17, places and orientations of section  floorplan script, floorplan
+                            6.1                                     check
+   supply pins              M8 and M9 straps of section 7.1         power grid script, frozen
+                                                                    check, floorplan check
+   port budgets             external delays of section 5.1, in ps   committed constraints
+   shift mode, ``ring_clk`` 10 ns                                   committed constraints
+   scan chains              16, chains 0 to 14 on ``clk``, chain 15 scan stages, floorplan check
+                            on ``ring_clk``
+   ======================== ======================================= ==============================
+
+The final database was also compared with that of the base revision in release
+1.0 (commit 8e49630). The die, the places and orientations of the 17 macros,
+the 338 signal pins and the 34 supply pin shapes (17 of each net) are the
+same, and the speed grade's hand-off LEF gives every signal pin and both
+supply pins exactly as the LEF of the base revision in release 1.0 does.
+
+The project's floorplan check (``scripts/check_floorplan.tcl``), run by ``make
+signoff-900`` on the final database, passed 29 of 29 items. Its drop-in items
+compare the speed grade with the power grid stage of the base revision and
+passed: the same die and core, 0 of 17 macros moved, and 77,473 supply shapes
+against 77,473 in the base, all equal.
+
+The chains, traced through the final database by ``make scan-check`` in the
+same run, are listed below. Their lengths and polarities follow from placement
+and differ from those of the base revision (section 9), so the pattern tools
+must take them from the speed grade's own hand-off netlist.
+
+.. table:: Scan chains, speed grade release run, commit 49ca5c9
+
+   ======= ============ ========== ============================================
+   Chains  Clock        Flops      Polarity
+   ======= ============ ========== ============================================
+   0 to 14 ``clk``      636 to 665 chains 0, 1, 5, 10, 11, 12, 13 and 14 invert
+   15      ``ring_clk`` 111        inverting
+   ======= ============ ========== ============================================
+
+12.2 Differences from the base revision
+---------------------------------------
+
+The speed grade differs from the base revision in the items below. Its figures
+are given in the following sections.
+
+.. table:: Items that differ from the base revision
+
+   ======================================== ================== =====================
+   Item                                     Base revision      Speed grade
+   ======================================== ================== =====================
+   ``clk`` period, functional mode          1.25 ns            1.111 ns
+   crossing bounds, functional reset bounds 1.25 ns            1.111 ns
+   cells, clock tree and wiring             flow at 1.25 ns    flow at 1.111 ns
+   netlist, SPEF, GDS, timing views         ``torne_ats``      ``torne_ats_900``
+   clock arrival, port slack, power         sections 3, 5.1, 7 sections 12.3 to 12.6
+   ======================================== ================== =====================
+
+The port budgets stay those of the base revision in ps, so the time that they
+leave inside the block is 139 ps shorter on every ``clk`` port, as listed
+below.
+
+.. table:: Time left inside the block by the port budgets, before the 38 ps of uncertainty
+
+   =============================== ====== ======== ========
+   Ports                           Budget 1,250 ps 1,111 ps
+   =============================== ====== ======== ========
+   ``desc_*``, ``time_now`` inputs 500 ps 750 ps   611 ps
+   ``desc_ready`` output           500 ps 750 ps   611 ps
+   ``relg_ready`` inputs           625 ps 625 ps   486 ps
+   ``relg_valid``, ``relg_data``   625 ps 625 ps   486 ps
+   ``drop_*`` outputs              560 ps 690 ps   551 ps
+   =============================== ====== ======== ========
+
+12.3 Clock arrival
+------------------
+
+The mean register clock arrivals are counted as in section 3, from the clock
+edge at the input of the assumed port driver to the registers' clock pins,
+midway between early and late. The chip clock tree must deliver each clock to
+the neighbours' registers with these latencies, or the difference must be
+taken out of the neighbours' budgets. The sign-off figures are listed below
+beside those that ``scripts/mode_clocks.tcl`` measured on the final database
+and SPEF with the committed constraints of each mode, one corner at a time.
+Each cell gives the sign-off figure first.
+
+.. table:: Mean register clock arrival, sign-off and OpenROAD, speed grade release run, commit 49ca5c9
+
+   ============ ===== ================== ================== ==================
+   Clock        Mode  SS                 TT                 FF
+   ============ ===== ================== ================== ==================
+   ``clk``      func  370.4 ps, 370.4 ps 279.2 ps, 279.2 ps 228.3 ps, 228.3 ps
+   ``clk``      shift 370.4 ps, 370.4 ps 279.2 ps, 279.2 ps 228.3 ps, 228.3 ps
+   ``ring_clk`` func  88.3 ps, 88.3 ps   68.3 ps, 68.2 ps   57.4 ps, 57.4 ps
+   ``ring_clk`` shift 88.3 ps, 88.3 ps   68.3 ps, 68.2 ps   57.4 ps, 57.4 ps
+   ============ ===== ================== ================== ==================
+
+Both give the same means to within 0.01 ps. The arrivals are later than those
+of the base revision (section 3), on ``clk`` by 15.3 ps at SS, 10.6 ps at TT
+and 7.7 ps at FF, and on ``ring_clk`` by 8.0, 5.4 and 3.7 ps. A chip whose
+clock tree is balanced for one grade must take that difference out of the
+neighbours' budgets when it takes the other.
+
+In both modes and at every corner the means are taken over 9,730 registers of
+``clk`` and 111 of ``ring_clk``, and none of the 9,841 registers is unclocked.
+The committed shift constraints hold the scan flops' scan enables at 1 instead
+of ``scan_en``, so OpenSTA clocks the registers behind the clock gates in that
+mode too, and the shift mean of ``clk`` is taken over every register, unlike
+the shift figures of the base revision in section 3. The reference registers
+named in the hand-off SDC of both modes lie within 0.14 ps of each corner's
+mean on ``clk`` and within 2.24 ps on ``ring_clk``.
+
+The project's clock report (``make clock-report``), which estimates the wires
+from placement and keeps the 17 SRAM clock pins apart, read 38.6 ps of
+register skew at SS and 31.1 ps at FF on the final database in the same run,
+against its limit of 55.6 ps (5% of the period), with the SRAM clock pins
+between 361.0 and 420.3 ps at SS.
+
+Over all registers of ``clk`` the arrivals spread over 41.9 ps at SS in the
+sign-off, against 40.4 ps in the base revision.
+
+12.4 Port timing
+----------------
+
+The worst slack of each interface is listed below, in the functional mode,
+setup at SS and hold at FF. The sign-off figures are taken from the endpoint
+slacks of the speed grade's sign-off by ``scripts/port_slack.py``, and the
+OpenROAD figures were timed by ``scripts/port_slack.tcl`` on the final
+database, its SPEF and the committed functional constraints, with the cell
+libraries of one corner at a time.
+
+.. table:: Worst port slack, speed grade release run, commit 49ca5c9
+
+   ===================================== =========== =========== ======== ========
+   Ports                                 Setup, SS   Setup, SS   Hold, FF Hold, FF
+                                         sign-off    OpenROAD    sign-off OpenROAD
+   ===================================== =========== =========== ======== ========
+   ``desc_valid``, ``desc_data``,        +184.6 ps   +184.6 ps   +14.8 ps +14.8 ps
+   ``time_now``
+   ``desc_ready``                        +219.1 ps   +219.1 ps   +71.6 ps +71.6 ps
+   ``relg_ready``                        +214.3 ps   +214.3 ps   +13.1 ps +13.1 ps
+   ``relg_valid``, ``relg_data``         +49.8 ps    +49.8 ps    +52.0 ps +52.0 ps
+   ``drop_valid``, ``drop_pointer``      +149.5 ps   +149.5 ps   +53.1 ps +53.1 ps
+   ``ring_in_valid``, ``ring_in_data``   +4,527.7 ps +4,527.7 ps +12.0 ps +12.0 ps
+   ``ring_out_valid``, ``ring_out_data`` +4,678.8 ps +4,678.8 ps +43.7 ps +43.7 ps
+   ===================================== =========== =========== ======== ========
+
+Both give the same figures, with the same start and end points.
+
+The tightest output is ``rel1_valid``, on its path from the synchronized core
+reset register ``u_core_reset.stage1_q_reg``, at +49.8 ps, against +231.0 ps
+on ``rel3_valid`` in the base revision. The shorter period accounts for 139 ps
+of the difference.
+
+12.5 Sign-off figures
+---------------------
+
+The main figures of the speed grade's sign-off are listed below beside those
+of the base revision in release 1.0 (section 1.1). Figures that rest on the
+typical-only SRAM views are estimates, as noted with each.
+
+.. table:: Sign-off figures, speed grade release run, commit 49ca5c9
+
+   ============================= ================= =========================== ===========================
+   Figure                        Limit             Speed grade                 Base, release 1.0
+   ============================= ================= =========================== ===========================
+   setup slack, func, SS         >= 0              +49.8 ps                    +136.2 ps
+   setup slack, shift, SS        >= 0              +869.7 ps                   +69.4 ps
+   hold slack, func, SS, TT, FF  >= 0              +13.9 ps, +12.3 ps, +6.4 ps +16.8 ps, +13.7 ps, +4.2 ps
+   hold slack, shift, SS, TT, FF >= 0              +13.9 ps, +12.3 ps, +6.4 ps +16.8 ps, +13.7 ps, +4.2 ps
+   clock slew at TT              <= 60 ps          43.4 ps                     33.5 ps
+   port register skew, func, SS  5% of the period  20.0 ps (limit 55.6 ps)     22.4 ps (limit 62.5 ps)
+   static drop, VDD and VSS, TT  <= 3% each        2.30%, 2.37%, estimate      2.15%, 2.20%, estimate
+   power, workload run, TT                         125.8 mW, estimate          118.4 mW, estimate
+   DRC, LVS                      clean             pass, pass                  pass, pass
+   standard cells                about 50,000      55,311 and 4,801 taps       55,326 and 4,801 taps
+   SLVT share                    <= 35% of cells   17.3%                       17.4%
+   utilization                   56% at RTL freeze 58.3%                       58.4%
+   signal wire                                     412,514 um                  413,172 um
+   ============================= ================= =========================== ===========================
+
+The shift figures of the base revision were taken with the shift constraints
+of release 1.0, which bounded the reset pins to one core period. The speed
+grade was signed off with the committed shift constraints, which time them in
+the tester's 0.5 ns window on the 10 ns shift clock, so the shift setup
+figures of the two columns do not compare.
+
+The worst functional setup at SS (+49.8 ps) runs from
+``u_core_reset.stage1_q_reg/QN`` to ``rel1_valid``. The worst shift setup at
+SS (+869.7 ps) runs from ``u_ring_node.access_write_data[58]_reg/QN`` to
+``u_config.config_param_write_data[58]_reg/D``. The worst hold at SS (+13.9
+ps, both modes) runs from ``scan_in[4]`` to ``u_param.word_stage[36]_reg/SI``.
+The worst hold at FF (+6.4 ps, both modes) runs from
+``u_enqueue.g_ring[6].u_write_buffer.g_slot[4].address[4]_reg/QN`` to
+``u_enqueue.g_ring[6].u_write_buffer.forward_slot[4]_reg/D``.
+
+12.6 Power and IR drop
+----------------------
+
+Power and static drop are judged as for the base revision (sections 7.2 and
+7.3), over the testbench's workload run at TT with 3 mW added for each SRAM
+macro. They rest on the typical-only SRAM views and are estimates.
+
+.. table:: Power over the workload run, TT, speed grade release run, commit 49ca5c9
+
+   ========================== =========== =================
+   Part                       Speed grade Base, release 1.0
+   ========================== =========== =================
+   clock network              8.8 mW      8.4 mW
+   registers                  5.8 mW      5.2 mW
+   combinational logic        4.5 mW      4.1 mW
+   SRAM macros, Liberty views 55.6 mW     49.7 mW
+   SRAM macros, 3 mW each     51.0 mW     51.0 mW
+   total                      125.8 mW    118.4 mW
+   of which leakage           2.4 mW      2.4 mW
+   ========================== =========== =================
+
+The workload run clocks ``clk`` at 1.112 ns against the signed-off 1.111 ns,
+which the sign-off's power check accepted, and its activity is counted over
+4,448 ns instead of the base revision's 5,000 ns. The power is 7.5 mW higher
+than in the base revision, 5.9 mW of it in the SRAM macros' Liberty views.
+
+.. table:: Static drop and chip share, speed grade release run, commit 49ca5c9
+
+   ==== =============== ===================== ==================================================
+   Rail Block           Left to the chip grid Worst instance
+   ==== =============== ===================== ==================================================
+   VDD  2.30% (16.1 mV) 0.70%                 ``u_shaper_update.u_group_mem.u_macro``
+   VSS  2.37% (16.6 mV) 0.63%                 ``u_shaper_update.g_bank[3].u_bucket_mem.u_macro``
+   ==== =============== ===================== ==================================================
+
+12.7 Hand-off views
+-------------------
+
+``make handoff-torne_ats_900`` writes the views of section 10 for the speed
+grade from ``build/flow_900``, with the constraints resolved at 1,111 ps. The
+timing views are named ``torne_ats_900_ss``, ``torne_ats_900_tt`` and
+``torne_ats_900_ff``, and each holds one cell, ``torne_ats``. On the release
+run's clone the target wrote them in 6 min 14 s. The checks below were made on
+views that ``flow/views.tcl`` wrote from the same database in a scratch
+folder, with the target's environment, and every file of those equals the
+target's byte for byte. ``scripts/view_files.py`` passed 17 of its 17 checks
+against the final database and DEF.
+
+The hand-off SDC files were read back in plain OpenSTA by
+``scripts/view_timing.tcl`` on the hand-off netlist and SPEF, one corner at a
+time. The worst slacks are listed below beside those of the final stage, whose
+session times both modes at SS and FF together, and those of the sign-off.
+
+.. table:: Worst slack of the hand-off views read back, speed grade release run, commit 49ca5c9
+
+   ============ ===== ========= =========== =========
+   Mode, corner Check Views     Final stage Sign-off
+   ============ ===== ========= =========== =========
+   func, SS     setup +53.4 ps  +54.1 ps    +49.8 ps
+   func, SS     hold  +10.6 ps  +10.5 ps    +13.9 ps
+   func, FF     setup +224.4 ps +225.2 ps   +224.5 ps
+   func, FF     hold  +6.4 ps   +6.4 ps     +6.4 ps
+   shift, SS    setup +869.7 ps +869.7 ps   +869.7 ps
+   shift, SS    hold  +10.6 ps  +10.5 ps    +13.9 ps
+   shift, FF    setup +987.9 ps +987.9 ps   +987.9 ps
+   shift, FF    hold  +6.4 ps   +6.4 ps     +6.4 ps
+   ============ ===== ========= =========== =========
+
+The views agree with the final stage to within 0.8 ps. Against the sign-off,
+the functional setup at SS reads 3.6 ps higher, on the same path from
+``u_core_reset.stage1_q_reg`` to ``rel1_valid``, and the hold at SS reads 3.3
+ps lower in both modes. The other figures agree with the sign-off to within
+0.1 ps. These differences were not traced further.
+
+With the hand-off SDC, no endpoint is unconstrained in either mode at SS or
+FF. The shift constraints clock every register, so the gap of section 10.5
+does not arise for the speed grade.
+
+At a test top with the clocks propagated from an ideal edge at the pins, the
+SS view gives output arrivals that are 36.2 to 49.1 ps earlier on ``clk`` and
+18.0 to 25.6 ps earlier on ``ring_clk`` than the flat timing of the block with
+the hand-off SDC, and the FF view 19.0 to 26.3 ps and 8.8 to 13.0 ps.
+
+The views were not read back at TT, and no chip-level run was made with them.
+The SRAM paths, the power and the static drop rest on the typical-only SRAM
+views and are estimates.

@@ -120,7 +120,14 @@ typical-only views and are estimates. The worst functional setup path runs
 from the synchronized core reset register to ``rel1_valid``. The loop record
 gives the shaper loop's slack on this database (183.9 ps at SS).
 
-RELEASE_CHECK
+``signoff run signoff/torne_ats_900.toml --release`` on the same final
+database, in the same clone with the locked limits beside it, gave SIGNOFF
+PASS with 30 checks passed, record 21 of 21 among them, and antenna,
+rebuilt, levels and faults not applicable. ``make handoff-torne_ats_900``
+then wrote the speed grade's views (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF per corner and the SDC of both modes) in 6 min 14 s. With the
+hand-off netlist, SPEF and shift SDC, ``scripts/view_timing.tcl`` finds no
+unconstrained endpoint at SS or FF in either mode.
 
 What was not checked
 ====================

@@ -2,7 +2,7 @@
 
 Torne-ATS is the asynchronous traffic shaper (IEEE 802.1Qcr) of a 16-port
 automotive TSN switch. It takes one shaped-stream descriptor per cycle at
-800 MHz, computes each frame's eligibility time from its shaper and scheduler
+800 MHz (900 MHz in its speed grade), computes each frame's eligibility time from its shaper and scheduler
 group in a one-cycle read-modify-write loop, drops frames that would exceed
 their maximum residence time or find their queue full, and holds the rest in
 32 shaped queues (two per egress port) until four release selectors hand them
@@ -11,54 +11,78 @@ to egress. The block is one flat level in ASAP7 with 17 SRAM macros and about
 
 ![Routed Torne-ATS, M2 blue, M3 green, M4 red](runs/layout.png)
 
-The picture shows the final base revision of the release run from its GDS (drawn by
+The picture shows the final base revision of the release 1.0 run from its GDS (drawn by
 `flow/layout_picture.py`), 223 um wide, with the signal metals M2 to M4. The
 macros have no layout of their own in the kit, so they are the black
 rectangles in the north and south rows.
 
 ## Status
 
-Release 1.0 is commit 8e49630, which carries the annotated tag `v1.0`. On a
-fresh clone of that commit, with an empty build folder, one `make -j2
-signoff SIGNOFF_FLAGS=--record` built both revisions from the RTL to GDS
-and signed both off (record Release 1.0, both revisions from an empty build
-folder). `runs/signoff.csv` is the record that this run wrote.
+Release 1.1 adds a 900 MHz speed grade, `torne_ats_900`, of the base
+revision. It is the base revision's RTL built again with a 1.111 ns clock in
+the same outline, pins, macro places and supply grid, so that the chip can
+take either grade in place of the other. Release 1.1 is not complete: the
+speed grade is signed off, and the release run of the two 800 MHz revisions
+is still to be made, on a commit whose flow inputs equal those of commit
+49ca5c9. Releases are named by their commit. A fresh clone of main holds no
+tag, so no tag is claimed for either release.
 
-- The base revision `torne_ats` is signed off: SIGNOFF PASS, 27 checks
-  passed, and lock, frozen, antenna, rebuilt, levels, faults and record not
-  applicable (the locked limits were not beside the clone when this
-  sign-off started; the release check below compared them).
-- The ECO revision `torne_ats-eco` is signed off: SIGNOFF PASS, 29 checks
-  passed (lock, frozen 11 of 11, goals 7 of 7 with 108 cells added or
-  resized and none moved, and equiv among them), and antenna, rebuilt,
-  levels, faults and record not applicable.
-- The project's own checks passed in the same make. On the base revision
-  they are the four-state check and its counter-test, the floorplan and
-  scan target check on the placed and final databases, the clock report and
-  the scan shift through all 16 chains (17 of 17 checks). On the ECO
-  revision they are the floorplan and scan target check and the scan shift
-  (17 of 17 checks) on its final database.
-- `signoff run --release` on the release's final databases, with the locked
-  limits beside the clone, gave SIGNOFF PASS for `torne_ats` (29 checks
-  passed, lock and record among them) and for `torne_ats-eco` (30 checks
-  passed).
-- `make handoff` built the hand-off views of both revisions from the
-  release's final databases (GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF per corner and the SDC of both modes) in 4 min 25 s.
+- The speed grade `torne_ats_900` is signed off. Its release run, one
+  `make signoff-900 SIGNOFF_FLAGS=--record` on a fresh clone of commit
+  49ca5c9 with an empty build folder (2 h 1 min), gave SIGNOFF PASS with 29
+  checks passed (lock, frozen 8 of 8 against the base revision's power
+  grid stage, goals 5 of 5 with the outline goal, and equiv among them),
+  and antenna, rebuilt, levels, faults and record not applicable. The
+  project's own checks passed in the same make: the four-state check and
+  its counter-test, the floorplan and scan target check with the drop-in
+  items (29 of 29), the clock report against 5% of 1.111 ns, and the scan
+  shift through all 16 chains (17 of 17). `signoff run --release` on the
+  same database gave SIGNOFF PASS with 30 checks passed (record 21 of
+  21), and `make handoff-torne_ats_900` wrote its views in 6 min 14 s. An earlier release run on commit 0603411 failed the
+  electrical check on two nets, which commit 49ca5c9 repairs (record
+  Release 1.1: the 900 MHz speed grade from an empty build folder).
+  `runs/signoff.csv` holds the rows of release 1.0 and those of this run.
+- The two 800 MHz revisions were signed off in the release 1.0 run on
+  commit 8e49630 (record Release 1.0, both revisions from an empty build
+  folder): `torne_ats` with SIGNOFF PASS (27 checks passed) and
+  `torne_ats-eco` with SIGNOFF PASS (29 checks passed), and
+  `signoff run --release` passed for both. Since then their inputs have
+  changed: the constraints take the period from `CORE_PERIOD`, the shift
+  constraints clock the registers behind the clock gates and time the
+  reset pins as tester inputs, the ECO stage repairs slew and load and
+  repeats a short hold repair, and the class-7 stage checks and repairs
+  hold. Release 1.1 therefore needs their own release run (`make
+  signoff-base signoff-eco` from an empty build folder, about 3 to 4.5 h),
+  which has not been made yet. Their figures below are those of release
+  1.0.
+- `make signoff` builds and signs off all three configurations, the 800 MHz
+  revisions first. Stages up to the clock tree repeat byte for byte: the
+  speed grade's databases from synthesis to the clock tree were equal in
+  two runs, and the base revision's power grid stage equals that of release
+  1.0. The global route repeats its reported slack. The detailed routes do
+  not always repeat: a make of the base revision from a clean checkout of
+  commit bde92fd gave a trial route of 2,311 markers against 2,312, base
+  hold at SS of +12.4 ps against +16.8 ps and 75 um less wire than the
+  release 1.0 run, while the speed grade's two release runs gave the same
+  trial route slack and markers. A few ps of hold after the route are
+  therefore run-to-run spread.
+- CI (`.ci/run`, the `make ci` target) runs the testbench with coverage
+  and mutants, the memory model tests, the four-state check, the loop test,
+  the base placement with its floorplan check and early sign-off, the scan
+  shift simulation, the ECO revision's lock, design and bench checks, and
+  the speed grade's lock and design checks and early sign-off on its
+  synthesized netlist. On commit 49ca5c9 it passed in 13 min 38 s on this machine, beside a
+  flow run.
 
-`signoff/pending` is empty and does not exist, and no target of the
-specification is open. The weaknesses that stay listed are in
-the record's section "What was not checked": the trial route's
-parasitics were compared with a full route's only across passes, and the
-class-7 stage has no hold repair of its own after its full reroute.
+`signoff/pending` does not exist: no item of a configuration that was run
+is open. The weaknesses that stay listed are in the release records'
+sections "What was not checked".
 
-The release run took 4 h 18 min on this machine's 15 cores. Its route stage lays only a trial route of
-two router iterations (39 min on 14 threads) for the extraction that the
-ECO stage's hold repair reads, since the ECO stage routes every net again
-from the global route. The full route of the earlier passes took 3 h 23 min
-on eight threads.
+## Closure
 
-The fourth pass (run record Fourth pass from the clock tree to sign-off)
+The route stage lays only a trial route of two router iterations for the
+extraction that the ECO stage's hold repair reads, since the ECO stage
+routes every net again from the global route. The fourth pass (run record Fourth pass from the clock tree to sign-off)
 and its ECO stage (run record Incremental route of the ECO stage) closed
 the last misses of the earlier passes:
 
@@ -69,58 +93,98 @@ the last misses of the earlier passes:
 - The scan chains are rebuilt along the clock tree, leaf by leaf. Hold
   endpoints before repair fell from 4,436 to 487. The fourth pass had
   1,652 hold buffers (1,018 at the tree, 276 at global route and 358 in the
-  ECO stage); in the release run the ECO stage inserted 295.
+  ECO stage); in the release 1.0 run the ECO stage inserted 295.
 - Every signal port has a buffer at its pin.
 - The grid has M7 straps at 10.8 um and M5 straps at 2.16 um over the
   macros, which brought the static drop from 3.44% to 2.20%.
 - Global route repairs hold with an 8 ps margin. The ECO stage repairs hold
   on the SPEF of the route stage with another 8 ps margin and then routes
   every net again from the global route (58 min on 14 threads, 0 markers,
-  in the release run), because an incremental route with the old wires in
+  in the release 1.0 run), because an incremental route with the old wires in
   place stopped with a router error (DRT-1231) on three passes.
+
+Release 1.1 added the following to the flow and constraints:
+
+- The shift constraints hold the scan flops' SE pins at 1 instead of
+  `scan_en`, because the kit's ICG model passes no rising edge in OpenSTA
+  when its test enable is constant. Every register is then clocked in the
+  shift mode, and `scan_en` is timed at each clock gate's test enable.
+- In the shift mode the reset pins are timed as tester inputs in the
+  0.5 ns window of the other tester inputs, since `scan_mode` bypasses the
+  synchronizers (run record 900 MHz speed grade: plan from the release 1.0
+  database).
+- The ECO stage repairs slew and load on the trial route's wires with 10%
+  margins before its timing repair, and repeats the hold repair once when a
+  scene is still short of its 8 ps margin (run record Hold drift from the
+  trial route to the final route).
+- The class-7 stage checks hold at SS and FF in both modes on its own
+  extraction, repairs a miss and fails below zero.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the signed-off
-base revision. Unless a row says otherwise, figures come from the release
-run, `make -j2 signoff SIGNOFF_FLAGS=--record` on commit 8e49630 from an
-empty build folder (recorded in `runs/signoff.csv`). Figures that rest on
+The table gives each target of the specification against the base
+revision as signed off in release 1.0. Unless a row says otherwise, figures
+come from the release 1.0 run, `make -j2 signoff SIGNOFF_FLAGS=--record` on
+commit 8e49630 from an empty build folder (recorded in `runs/signoff.csv`). Figures that rest on
 the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +136.2 ps func, +69.4 ps shift, TNS 0 (func TT +317.2 ps, FF +363.9 ps); estimates, SRAM paths on typical views | 8e49630, release run |
-| Hold at every corner, 10 ps uncertainty | >= 0 | +16.8 ps at SS, +13.7 ps at TT, +4.2 ps at FF | 8e49630, release run |
-| Clock skew, clk | 5% of the period at port registers | port skew 22.4 ps at SS, 40.4 ps over the tree; register skew 34.4 ps at SS by `scripts/clock_report.tcl` (placement wire estimate) | 8e49630, release run, sign-off and clock report on the final database |
-| Clock slew | <= 60 ps | 33.5 ps at TT | 8e49630, release run |
-| Ring clock | 10 ns | setup and hold met at every corner | 8e49630, release run |
-| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 8e49630, release run (bench) |
-| Enqueue latency, uncontended | <= 10 cycles | 8 | 8e49630, release run (bench) |
-| Release latency, uncontended | <= 9 cycles | 8 | 8e49630, release run (bench) |
-| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | 8e49630, release run |
-| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,326 placed in the final database | 8e49630, release run |
-| Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; 8e49630, release run |
-| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | 8e49630, release run |
-| SLVT share | <= 35% of cells | 17.4% (9,616 of 55,326 standard cells of the final database, taps and fill left out) | 8e49630, release run, OpenROAD read of the final database |
-| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | 8e49630, release run |
-| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,172 um of wire, 627,892 vias | 8e49630, release run |
-| Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | 8e49630, release run |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | 8e49630, release run |
-| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 8e49630, release run |
-| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8e49630, release run, `make scan-check` on the final database |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +136.2 ps func, +69.4 ps shift, TNS 0 (func TT +317.2 ps, FF +363.9 ps); estimates, SRAM paths on typical views | 8e49630, release 1.0 run |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +16.8 ps at SS, +13.7 ps at TT, +4.2 ps at FF | 8e49630, release 1.0 run |
+| Clock skew, clk | 5% of the period at port registers | port skew 22.4 ps at SS, 40.4 ps over the tree; register skew 34.4 ps at SS by `scripts/clock_report.tcl` (placement wire estimate) | 8e49630, release 1.0 run, sign-off and clock report on the final database |
+| Clock slew | <= 60 ps | 33.5 ps at TT | 8e49630, release 1.0 run |
+| Ring clock | 10 ns | setup and hold met at every corner | 8e49630, release 1.0 run |
+| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 8e49630, release 1.0 run (bench) |
+| Enqueue latency, uncontended | <= 10 cycles | 8 | 8e49630, release 1.0 run (bench) |
+| Release latency, uncontended | <= 9 cycles | 8 | 8e49630, release 1.0 run (bench) |
+| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | 8e49630, release 1.0 run |
+| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,326 placed in the final database | 8e49630, release 1.0 run |
+| Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; 8e49630, release 1.0 run |
+| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | 8e49630, release 1.0 run |
+| SLVT share | <= 35% of cells | 17.4% (9,616 of 55,326 standard cells of the final database, taps and fill left out) | 8e49630, release 1.0 run, OpenROAD read of the final database |
+| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | 8e49630, release 1.0 run |
+| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,172 um of wire, 627,892 vias | 8e49630, release 1.0 run |
+| Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | 8e49630, release 1.0 run |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | 8e49630, release 1.0 run |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 8e49630, release 1.0 run |
+| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8e49630, release 1.0 run, `make scan-check` on the final database |
 
-The ECO revision's main figures, from the same release run (`make -j2
+The ECO revision's main figures, from the same release 1.0 run (`make -j2
 signoff SIGNOFF_FLAGS=--record` on commit 8e49630), are listed below.
 
 | Target | Limit | ECO revision | Commit, run |
 |---|---|---|---|
-| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +134.3 ps func, +68.0 ps shift (estimates, SRAM paths on typical views) | 8e49630, release run |
-| Hold at every corner | >= 0 | +18.1 ps at SS, +13.5 ps at TT, +4.4 ps at FF | 8e49630, release run |
-| Clock slew, port skew | <= 60 ps, 5% of the period | 32.7 ps, 22.8 ps | 8e49630, release run |
-| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | 8e49630, release run |
-| Static IR drop, power | <= 3% per rail | 2.20%, 118.4 mW (estimates) | 8e49630, release run |
-| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | 8e49630, release run |
-| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | 8e49630, release run, `make scan-check` on the final database |
+| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +134.3 ps func, +68.0 ps shift (estimates, SRAM paths on typical views) | 8e49630, release 1.0 run |
+| Hold at every corner | >= 0 | +18.1 ps at SS, +13.5 ps at TT, +4.4 ps at FF | 8e49630, release 1.0 run |
+| Clock slew, port skew | <= 60 ps, 5% of the period | 32.7 ps, 22.8 ps | 8e49630, release 1.0 run |
+| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | 8e49630, release 1.0 run |
+| Static IR drop, power | <= 3% per rail | 2.20%, 118.4 mW (estimates) | 8e49630, release 1.0 run |
+| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | 8e49630, release 1.0 run |
+| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | 8e49630, release 1.0 run, `make scan-check` on the final database |
+
+The speed grade's figures, from its release run (`make signoff-900
+SIGNOFF_FLAGS=--record` on commit 49ca5c9 from an empty build folder), are
+listed below against its own limits. Figures that rest on the typical-only
+SRAM views are estimates.
+
+| Target | Limit | 900 MHz speed grade | Commit, run |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 38 ps uncertainty | 1.111 ns, WNS >= 0 | WNS +49.8 ps func, +869.7 ps shift (10 ns), TNS 0 (func TT +161.6 ps, FF +224.5 ps); estimates, SRAM paths on typical views | 49ca5c9, speed grade release run |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +13.9 ps at SS, +12.3 ps at TT, +6.4 ps at FF | 49ca5c9, speed grade release run |
+| Clock skew, clk | 5% of 1.111 ns at port registers | port skew 21.6 ps (the sign-off's worst over modes and corners), 41.9 ps over the tree at SS; register skew 38.6 ps at SS and 31.1 ps at FF against 55.6 ps by `scripts/clock_report.tcl` (placement wire estimate) | 49ca5c9, speed grade release run, sign-off and clock report on the final database |
+| Clock slew | <= 60 ps | 43.4 ps at TT | 49ca5c9, speed grade release run |
+| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | 49ca5c9, speed grade release run |
+| Throughput, latencies | >= 995 per 1,000 cycles, <= 10 and <= 9 cycles | 1000 per 1,000 cycles, 8 and 8 cycles | 49ca5c9, speed grade release run (bench) |
+| Size | limit 100,000 cells | 52,702 synthesized, 55,311 placed in the final database | 49ca5c9, speed grade release run |
+| Utilization | 56% at RTL freeze | 58.3% at the end with hold buffers | 49ca5c9, speed grade release run |
+| Outline and drop-in | die 33,500 to 33,600 um2, same outline, pins, ports, macros and grid as the base revision | die 223.074 x 150.390 um (33,548 um2); frozen 8 of 8 against the base revision's power grid stage; floorplan check 29 of 29 with the drop-in items | 49ca5c9, speed grade release run |
+| SLVT share | <= 35% of cells | 17.3% (9,590 of 55,311 standard cells of the final database, taps and fill left out) | 49ca5c9, speed grade release run, `scripts/slvt_share.tcl` on the final database |
+| Routing layers | signals M1 to M7, power M8 and M9 | 412,514 um of wire, 627,335 vias, 0 router violations | 49ca5c9, speed grade release run |
+| Power, workload at TT | - | 125.8 mW (estimate) | 49ca5c9, speed grade release run |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.37% on the worse rail (estimate) | 49ca5c9, speed grade release run |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 49ca5c9, speed grade release run |
+| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | 49ca5c9, speed grade release run, `make scan-check` on the final database |
 
 ## RTL freeze
 
@@ -149,14 +213,16 @@ command `signoff`, which judges every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage, mutants, memory model tests, four-state check, loop test, placement, floorplan check, early sign-off, scan shift simulation, and the ECO revision's lock, design and bench checks |
+| `make ci` | the test command: testbench, coverage, mutants, memory model tests, four-state check, loop test, placement, floorplan check, early sign-off, scan shift simulation, the ECO revision's lock, design and bench checks, and the speed grade's lock and design checks and early sign-off |
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and placement into `build/flow/` |
 | `make cts`, `make grt`, `make route` | clock tree, scan chains rebuilt along the tree, and repair; global route with repair; trial detailed route of two router iterations and its SPEF |
 | `make final`, `make views` | fill, final database, DEF, netlist, SPEF, GDS and layout picture; block LEF and one Liberty view per corner |
 | `make eco` | hold repair on the routed database's SPEF, incremental global route of the changed nets and a detailed route of every net from the global route; `make final` takes its database |
 | `make eco-source`, `make eco-tc7` | the ECO revision's patched RTL and bench under `build/eco/`; the class-7 ECO on the routed base, to its own final database and GDS |
-| `make signoff` | both revisions to GDS, then `signoff run` and the project's own checks on each final database (`make signoff-base` and `make signoff-eco` for one revision) |
-| `make handoff` | the hand-off views of both revisions under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF per corner and the SDC of both modes |
+| `make signoff` | every configuration to GDS, then `signoff run` and the project's own checks on each final database: the two 800 MHz revisions side by side, then the speed grade (`make signoff-base`, `make signoff-eco` and `make signoff-900` for one configuration) |
+| `make place-900`, `make grt-900`, `make final-900` | the 900 MHz speed grade's flow into `build/flow_900/`, on the base revision's outline |
+| `make grade-function-checks`, `make early-900` | the speed grade's lock and design checks; its early sign-off on its synthesized netlist |
+| `make handoff` | the hand-off views of every configuration under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF per corner and the SDC of both modes |
 | `make function-checks` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make eco-function-checks` | the ECO revision's `signoff run --only lock,design,bench` on the patched copy |
 | `make xcheck`, `make scan-check` | four-state reset check, scan shift through every chain |
