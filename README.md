@@ -38,8 +38,9 @@ tag, so no tag is claimed for either release.
   items (29 of 29), the clock report against 5% of 1.111 ns, and the scan
   shift through all 16 chains (17 of 17). `signoff run --release` on the
   same database gave SIGNOFF PASS with 30 checks passed (record 21 of
-  21), and `make handoff-torne_ats_900` wrote its views in 6 min 14 s. An earlier release run on commit 0603411 failed the
-  electrical check on two nets, which commit 49ca5c9 repairs (record
+  21), and `make handoff-torne_ats_900` wrote its views in 6 min 14 s.
+  An earlier release run on commit 0603411 failed the electrical check on
+  two nets, which commit 49ca5c9 repairs (record
   Release 1.1: the 900 MHz speed grade from an empty build folder).
   `runs/signoff.csv` holds the rows of release 1.0 and those of this run.
 - The two 800 MHz revisions were signed off in the release 1.0 run on
@@ -60,8 +61,8 @@ tag, so no tag is claimed for either release.
   speed grade's databases from synthesis to the clock tree were equal in
   two runs, and the base revision's power grid stage equals that of release
   1.0. The global route repeats its reported slack. The detailed routes do
-  not always repeat: a make of the base revision from a clean checkout of
-  commit bde92fd gave a trial route of 2,311 markers against 2,312, base
+  not always repeat: a make of commit bde92fd from a clean checkout,
+  reported with the review of release 1.0 and not repeated here, gave a trial route of 2,311 markers against 2,312, base
   hold at SS of +12.4 ps against +16.8 ps and 75 um less wire than the
   release 1.0 run, while the speed grade's two release runs gave the same
   trial route slack and markers. A few ps of hold after the route are
