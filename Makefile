@@ -130,3 +130,4 @@ include tests/scan/scan.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/handoff.mk
+include mk/measure.mk

@@ -62,6 +62,48 @@ was +0.35 ps. The cause was not found. The ECO stage now runs the hold
 repair once more when any scene is still below the margin after the first
 repair.
 
+Release 1.1
+===========
+
+The same comparison was made again on the base revision of the release 1.1
+run of the 800 MHz revisions (commit ba8e190, record Release 1.1, section
+"The 800 MHz revisions"), whose ECO stage also repairs slew and splits the
+loads of pins near the slew limit. ``make measure-torne_ats`` runs
+``scripts/hold_drift.tcl`` and ``scripts/hold_drift.py`` on the trial route
+and the final database of the build folder. The ECO stage added 382 cells
+(373 hold buffers, 4 slew buffers and 5 buffers of the slew pass), and the
+endpoints whose worst path touches them or their 759 nets are left out.
+
+.. table:: Hold slack change from the trial route to the final route, release 1.1
+
+   ============= ======== ====== ===== ====== ====== ===== ====== ======
+   Corner, mode  Compared Mean   Std   0.1%   1%     50%   Min    Max
+   ============= ======== ====== ===== ====== ====== ===== ====== ======
+   FF func       20,907   +0.06  1.01  -6.49  -2.90  +0.02 -8.28  +8.67
+   FF shift      21,012   +0.03  1.42  -15.56 -3.39  +0.02 -34.19 +23.05
+   TT func       20,915   +0.08  1.16  -6.58  -3.22  +0.02 -8.41  +9.45
+   SS func       20,933   +0.11  1.45  -6.84  -4.07  +0.02 -8.17  +12.85
+   ============= ======== ====== ===== ====== ====== ===== ====== ======
+
+At FF, 7,661 untouched endpoints were below 20 ps on the trial route. Their
+change had a standard deviation of 0.50 ps and a worst value of -3.04 ps
+(``u_enqueue.g_ring[6].u_write_buffer.g_slot[2].entry[24]_reg/SI``, from
+17.96 to 14.92 ps), against -5.80 ps in release 1.0. Every change beyond
+-8 ps in the functional mode is on an endpoint with more than 95 ps of
+slack. The shift mode's outliers down to -34.2 ps are the scan enable pins
+of clock gates in ring 3 and release group 3, whose hold slack is above
+890 ps; their paths run from ``scan_en``, which the shift constraints now
+time, through branches of the scan enable tree beside those that the slew
+pass split. Their paths hold none of the added cells or their nets, so the
+comparison keeps them; the likely cause is the change of load on the
+tree's shared upper levels, which was not traced further. No
+untouched endpoint is below zero on the final route; 21 at FF and one at SS
+are below 8 ps.
+
+The margin stays at 8 ps: the worst change near the repair's target was
+-3.0 ps in this run and -5.8 ps in release 1.0, and the worst over every
+functional endpoint at FF was -8.3 ps, on endpoints far from the target.
+
 Not checked
 ===========
 

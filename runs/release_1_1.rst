@@ -170,14 +170,118 @@ its loads where the pin is a driver or an input port). On the first run's
 trial route this pass, run dry, split five nets, ``net4645`` with 26 of its
 loads among them. The pass changes the ECO stage of every configuration.
 
-Second release run, commit c7e8545
+Second release run, commit ba8e190
 ----------------------------------
 
-A fresh clone of commit c7e8545 with an empty build folder runs the same
-make; it had reached the trial route when these notes were written, and its
-verdicts are not part of this record. An earlier try of this run, which
-reused the first run's build folder from the ECO stage on, was lost with
-its machine before it ended.
+Two tries of this run on commit c7e8545 were lost with their machines
+before they ended: one reused the first run's build folder from the ECO
+stage on, and the other, from an empty build folder, had passed its ECO
+stage (with the same ECO-stage figures as below) when its machine stopped.
+
+The second run started at 17:58 UTC in a fresh clone of commit ba8e190,
+whose flow, constraints and RTL equal those of c7e8545 (the commits between
+them change documentation, records and the pending list only), with an
+empty build folder, and ran ``make -j2 signoff-base signoff-eco
+SIGNOFF_FLAGS=--record``. The speed grade's global placement and global
+route ran beside it in a clone of their own for the first 25 minutes.
+
+.. table:: Stage times of the second run of the 800 MHz revisions
+
+   ============================================= ======== =========
+   Stage                                         Threads  Time
+   ============================================= ======== =========
+   synthesis of both revisions                   1        1.5 min
+   floorplan to global route (9 stages)          8        17.1 min
+   trial route and extraction                    14       23.9 min
+   ECO stage (repair, route of every net)        14       46.6 min
+   final stage, GDS, views, picture              8        6.8 min
+   sign-off of the base and project checks       12       about 20 min
+   class-7 stage, beside the base's sign-off     12       71.0 min
+   sign-off of the ECO revision and its checks   12       about 20 min
+   ============================================= ======== =========
+
+The trial route left 2,434 markers after its two iterations (peak 25.9 GB)
+and read setup +135.0 ps at SS and hold -1.2 ps at SS and -2.8 ps at FF
+before repair. In the ECO stage
+``repair_design`` inserted 4 buffers on 2 nets, and the slew pass of commit
+c7e8545 split five nets, as its dry run on the first run's trial route had
+found: ``net4645`` (26 of its loads), ``net4632`` (32), ``net4627`` (17),
+``net4542`` (14) and ``net4634`` (9). The hold repair inserted 373 buffers.
+After the route of every net (0 markers) the stage's own scenes read setup
++128.8 ps and hold +9.0 ps at SS, hold +7.1 ps at FF, and shift setup
++1,018.3 ps at SS, the same figures as the lost try on c7e8545. The route
+of every net took 39.7 min on 14 threads with a peak of 28.4 GB.
+
+``signoff run signoff/torne_ats.toml`` gave SIGNOFF FAIL with 27 checks
+passed, and electrical failed on one item only: no pin failed under the
+pending row of the slew miss, and the command fails a pending row under
+which nothing fails. The other 13 electrical items passed, so the base
+revision met the slew limit on every pin. The make stopped on that verdict,
+after the project's own checks of the base revision had passed, and
+``signoff-eco`` did not start; the class-7 stage ran on to its end.
+
+Commit d0ba069 removes the pending row and changes nothing else. In the
+same clone, moved to d0ba069, ``make signoff-base SIGNOFF_FLAGS=--record``
+and then ``make signoff-eco SIGNOFF_FLAGS=--record`` ran the command and the
+project's checks on the databases of this run; no flow stage ran again,
+since no stage input had changed.
+
+- ``torne_ats``: SIGNOFF PASS with 28 checks passed (electrical 13 of 13,
+  slack 36 of 36, goals 5 of 5, LVS and DRC among them), and frozen,
+  antenna, rebuilt, levels, faults and record not applicable. The
+  four-state check and its counter-test, the floorplan and scan target
+  check on the placed and on the final database, the clock report and the
+  scan shift through all 16 chains (17 of 17) passed.
+- ``torne_ats-eco``: SIGNOFF PASS with 29 checks passed (frozen 11 of 11,
+  goals 7 of 7 and electrical 13 of 13 among them), and antenna, rebuilt,
+  levels, faults and record not applicable. The floorplan check on its
+  final database (26 of 26) and the scan shift through all 16 chains
+  (17 of 17) passed.
+
+The class-7 stage (71.0 min) added 108 cells and routed every net again with
+0 markers. Its own hold check on its extraction read +4.4 ps at SS and
++6.9 ps at FF in both modes, so its repair branch did not run.
+
+.. table:: 800 MHz revisions, release 1.0 and release 1.1
+
+   ============================= ================= ================= ================= =================
+   Figure                        base, 1.0         base, 1.1         ECO, 1.0          ECO, 1.1
+   ============================= ================= ================= ================= =================
+   commit                        8e49630           ba8e190, d0ba069  8e49630           ba8e190, d0ba069
+   setup, func SS                +136.2 ps         +128.8 ps         +134.3 ps         +133.9 ps
+   setup, shift SS               +69.4 ps          +1,018.3 ps       +68.0 ps          +1,018.2 ps
+   setup, func TT / FF           +317.2 / +363.9   +267.6 / +335.7   -                 +265.6 / +335.7
+   hold, SS / TT / FF            +16.8 / +13.7 /   +4.9 / +11.0 /    +18.1 / +13.5 /   +5.1 / +12.9 /
+                                 +4.2 ps           +7.1 ps           +4.4 ps           +6.9 ps
+   clock slew, TT                33.5 ps           32.9 ps           32.7 ps           32.5 ps
+   port skew                     22.4 ps           22.6 ps           22.8 ps           23.2 ps
+   skew over the tree, SS        40.4 ps           40.4 ps           39.9 ps           41.4 ps
+   static drop, worse rail       2.20%             2.20%             2.20%             2.20%
+   power, workload at TT         118.4 mW          118.4 mW          118.4 mW          118.4 mW
+   placed cells                  55,326            55,360            55,426            55,460
+   cell area                     8,729.3 um2       8,732.2 um2       -                 8,740.7 um2
+   utilization                   58.4%             58.4%             58.4%             58.4%
+   wire                          413,172 um        413,306 um        415,019 um        415,037 um
+   vias                          627,892           627,621           -                 630,714
+   ============================= ================= ================= ================= =================
+
+Slack, drop and power figures that touch the SRAMs rest on their
+typical-only views and are estimates. A dash marks a figure that the
+release 1.0 record does not give.
+
+The shift setup slack grew from +69.4 ps to +1,018.3 ps because the reset
+pins are now timed as tester inputs in the shift mode (the 1.0 figure was
+the path from ``rst_n`` through the bypassed synchronizer under the 1.25 ns
+reset bound); the worst shift setup path now runs inside the ring node at
+10 ns. The hold at SS fell from +16.8 ps to +4.9 ps on the path from
+``scan_in[5]`` to the scan input of ``g_group[2].u_release_group.clamp_half[7]_reg``,
+in both modes. The ECO stage's own scenes read +9.0 ps at SS; the
+difference of about 4 ps on port paths is that of the reference register,
+which each sign-off session chooses for itself (run record Hold drift from
+the trial route to the final route). The worst hold at FF is on an SRAM
+data input of ring 6, and the worst functional setup path at SS runs from
+the descriptor FIFO's read index to the enable of an entry's clock gate, as
+in release 1.0.
 
 What was not checked
 ====================

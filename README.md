@@ -21,78 +21,52 @@ rectangles in the north and south rows.
 Release 1.1 adds a 900 MHz speed grade, `torne_ats_900`, of the base
 revision. It is the base revision's RTL built again with a 1.111 ns clock in
 the same outline, pins, macro places and supply grid, so that the chip can
-take either grade in place of the other. Release 1.1 is not complete, and no
-configuration is signed off on the last commit:
+take either grade in place of the other. Releases are named by their commit.
+A fresh clone of main holds no tag, so no tag is claimed.
 
-- The first release run of the 800 MHz revisions, on commit 49ca5c9 from an
-  empty build folder, gave SIGNOFF FAIL for `torne_ats`: 18 pins over the
-  320 ps slew limit at FF, worst 328.4 ps on a scan enable branch (record
-  Release 1.1, section "The 800 MHz revisions"). Commit c7e8545 adds a slew
-  pass to the ECO stage of every configuration. The release run of both
-  800 MHz revisions on that commit, from an empty build folder, had not
-  ended when this was written, so `signoff/pending` holds the slew row.
-- The speed grade was signed off on commit 49ca5c9 (below). The slew pass
-  of commit c7e8545 also changes its ECO stage, so its sign-off does not
-  stand for the last commit, and its run on that commit is still to be
-  made.
+Release 1.1 is commit d0ba069. Its flow, constraints and RTL are those of
+commit ba8e190, on which its release runs started; d0ba069 only removes the
+pending row of the slew miss (below). Later commits change documentation,
+records and the measurement targets (`make measure-<revision>`), which no
+flow stage reads.
 
-Releases are named by their commit. A fresh clone of main holds no tag, so
-no tag is claimed for either release.
-
-- The speed grade `torne_ats_900` was signed off on commit 49ca5c9. Its
-  release run, one
-  `make signoff-900 SIGNOFF_FLAGS=--record` on a fresh clone of commit
-  49ca5c9 with an empty build folder (2 h 1 min), gave SIGNOFF PASS with 29
-  checks passed (lock, frozen 8 of 8 against the base revision's power
-  grid stage, goals 5 of 5 with the outline goal, and equiv among them),
-  and antenna, rebuilt, levels, faults and record not applicable. The
-  project's own checks passed in the same make: the four-state check and
-  its counter-test, the floorplan and scan target check with the drop-in
-  items (29 of 29), the clock report against 5% of 1.111 ns, and the scan
-  shift through all 16 chains (17 of 17). `signoff run --release` on the
-  same database gave SIGNOFF PASS with 30 checks passed (record 21 of
-  21), and `make handoff-torne_ats_900` wrote its views in 6 min 14 s.
-  An earlier release run on commit 0603411 failed the electrical check on
-  two nets, which commit 49ca5c9 repairs (record
-  Release 1.1: the 900 MHz speed grade from an empty build folder).
-  `runs/signoff.csv` holds the rows of release 1.0 and those of this run.
-- The two 800 MHz revisions were signed off in the release 1.0 run on
-  commit 8e49630 (record Release 1.0, both revisions from an empty build
-  folder): `torne_ats` with SIGNOFF PASS (27 checks passed) and
-  `torne_ats-eco` with SIGNOFF PASS (29 checks passed), and
-  `signoff run --release` passed for both. Since then their inputs have
-  changed: the constraints take the period from `CORE_PERIOD`, the shift
-  constraints clock the registers behind the clock gates and time the
-  reset pins as tester inputs, the ECO stage repairs slew and load and
-  repeats a short hold repair, and the class-7 stage checks and repairs
-  hold. Release 1.1 therefore needs their own release run (`make
-  signoff-base signoff-eco` from an empty build folder, about 3 to 4.5 h).
-  Its first try failed (above) and its second had not ended. Their figures
-  below are those of release 1.0.
+- The two 800 MHz revisions are signed off in release 1.1. A fresh clone of
+  ba8e190 with an empty build folder ran `make -j2 signoff-base signoff-eco
+  SIGNOFF_FLAGS=--record` (record Release 1.1, section "The 800 MHz
+  revisions"). Its base sign-off failed only because the pending row of the
+  slew miss had nothing under it; every pin met the slew limit. On commit
+  d0ba069, without that row, `make signoff-base` and `make signoff-eco` ran
+  the command and the project's checks again on the same databases:
+  `torne_ats` SIGNOFF PASS with 28 checks passed, `torne_ats-eco` SIGNOFF
+  PASS with 29 checks passed, and the project's own checks passed (the
+  four-state check and its counter-test, the floorplan and scan target
+  checks, the clock report and the scan shift through all 16 chains). The
+  inputs of both revisions changed since release 1.0 (the period taken from
+  `CORE_PERIOD`, the shift constraints, the ECO stage's slew and hold passes
+  and the class-7 stage's hold check), so both were rebuilt.
+- The speed grade `torne_ats_900` was signed off on commit 49ca5c9 (record
+  Release 1.1: the 900 MHz speed grade from an empty build folder). The slew
+  pass of commit c7e8545 changes its ECO stage too, so that sign-off does
+  not stand for release 1.1. Its release run on d0ba069 from an empty build
+  folder had not ended when this was written; its figures below are those
+  of 49ca5c9.
 - `make signoff` builds and signs off all three configurations, the 800 MHz
-  revisions first. Stages up to the clock tree repeat byte for byte: the
-  speed grade's databases from synthesis to the clock tree were equal in
-  two runs, and the base revision's power grid stage equals that of release
-  1.0. The global route repeats its reported slack. The detailed routes do
-  not always repeat: a make of commit bde92fd from a clean checkout,
-  reported with the review of release 1.0 and not repeated here, gave a trial route of 2,311 markers against 2,312, base
-  hold at SS of +12.4 ps against +16.8 ps and 75 um less wire than the
-  release 1.0 run, while the speed grade's two release runs gave the same
-  trial route slack and markers. A few ps of hold after the route are
-  therefore run-to-run spread.
+  revisions first (about 3 h 10 min for them on this machine, and about 2 h
+  for the speed grade). Stages up to the clock tree repeat byte for byte,
+  and the global route repeats its reported slack. The detailed routes do
+  not always repeat: the trial route of the base revision left 2,434
+  markers in this run, and a few ps of hold after the route are run-to-run
+  spread (record Release 1.1).
 - CI (`.ci/run`, the `make ci` target) runs the testbench with coverage
   and mutants, the memory model tests, the four-state check, the loop test,
   the base placement with its floorplan check and early sign-off, the scan
   shift simulation, the ECO revision's lock, design and bench checks, and
   the speed grade's lock and design checks and early sign-off on its
-  synthesized netlist. On commit 49ca5c9 it passed in 13 min 38 s on this machine, beside a
-  flow run.
+  synthesized netlist. On commit 49ca5c9 it passed in 13 min 38 s on this
+  machine, beside a flow run.
 
-`signoff/pending` holds one row: the base revision's slew limit (and so the
-ECO revision's, which is built on it), missed in the first release run of
-commit 49ca5c9 and not yet signed off with the fix of commit c7e8545.
-The weaknesses that stay listed are in the release records'
-sections "What was not checked".
+`signoff/pending` is empty and has been removed. The weaknesses that stay
+listed are in the release records' sections "What was not checked".
 
 ## Closure
 
@@ -139,45 +113,49 @@ Release 1.1 added the following to the flow and constraints:
 ## Targets and measured results
 
 The table gives each target of the specification against the base
-revision as signed off in release 1.0. Unless a row says otherwise, figures
-come from the release 1.0 run, `make -j2 signoff SIGNOFF_FLAGS=--record` on
-commit 8e49630 from an empty build folder (recorded in `runs/signoff.csv`). Figures that rest on
-the typical-only SRAM views are estimates.
+revision as signed off in release 1.1. Unless a row says otherwise, figures
+come from the release 1.1 run of the 800 MHz revisions, `make -j2
+signoff-base signoff-eco SIGNOFF_FLAGS=--record` on a fresh clone of commit
+ba8e190 from an empty build folder, with the sign-off of its databases on
+commit d0ba069 (recorded in `runs/signoff.csv`). Figures that rest on the
+typical-only SRAM views are estimates. The figures of release 1.0 are in
+its record.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +136.2 ps func, +69.4 ps shift, TNS 0 (func TT +317.2 ps, FF +363.9 ps); estimates, SRAM paths on typical views | 8e49630, release 1.0 run |
-| Hold at every corner, 10 ps uncertainty | >= 0 | +16.8 ps at SS, +13.7 ps at TT, +4.2 ps at FF | 8e49630, release 1.0 run |
-| Clock skew, clk | 5% of the period at port registers | port skew 22.4 ps at SS, 40.4 ps over the tree; register skew 34.4 ps at SS by `scripts/clock_report.tcl` (placement wire estimate) | 8e49630, release 1.0 run, sign-off and clock report on the final database |
-| Clock slew | <= 60 ps | 33.5 ps at TT | 8e49630, release 1.0 run |
-| Ring clock | 10 ns | setup and hold met at every corner | 8e49630, release 1.0 run |
-| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 8e49630, release 1.0 run (bench) |
-| Enqueue latency, uncontended | <= 10 cycles | 8 | 8e49630, release 1.0 run (bench) |
-| Release latency, uncontended | <= 9 cycles | 8 | 8e49630, release 1.0 run (bench) |
-| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | 8e49630, release 1.0 run |
-| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,326 placed in the final database | 8e49630, release 1.0 run |
-| Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; 8e49630, release 1.0 run |
-| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | 8e49630, release 1.0 run |
-| SLVT share | <= 35% of cells | 17.4% (9,616 of 55,326 standard cells of the final database, taps and fill left out) | 8e49630, release 1.0 run, OpenROAD read of the final database |
-| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | 8e49630, release 1.0 run |
-| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,172 um of wire, 627,892 vias | 8e49630, release 1.0 run |
-| Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | 8e49630, release 1.0 run |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | 8e49630, release 1.0 run |
-| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 8e49630, release 1.0 run |
-| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 8e49630, release 1.0 run, `make scan-check` on the final database |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +128.8 ps func, +1,018.3 ps shift, TNS 0 (func TT +267.6 ps, FF +335.7 ps); estimates, SRAM paths on typical views | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +4.9 ps at SS, +11.0 ps at TT, +7.1 ps at FF | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Clock skew, clk | 5% of the period at port registers | port skew 22.6 ps, 40.4 ps over the tree at SS; register skew 34.4 ps at SS and 27.9 ps at FF by `scripts/clock_report.tcl` (placement wire estimate) | ba8e190 run, d0ba069 sign-off, release 1.1, sign-off and clock report on the final database |
+| Clock slew | <= 60 ps | 32.9 ps at TT | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Ring clock | 10 ns | setup and hold met at every corner | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | ba8e190 run, d0ba069 sign-off, release 1.1 (bench) |
+| Enqueue latency, uncontended | <= 10 cycles | 8 | ba8e190 run, d0ba069 sign-off, release 1.1 (bench) |
+| Release latency, uncontended | <= 9 cycles | 8 | ba8e190 run, d0ba069 sign-off, release 1.1 (bench) |
+| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,360 placed in the final database | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| SLVT share | <= 35% of cells | 17.3% (9,590 of 55,360 standard cells of the final database, taps and fill left out) | ba8e190 run, d0ba069 sign-off, release 1.1, `scripts/slvt_share.tcl` on the final database |
+| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,306 um of wire, 627,621 vias | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | ba8e190 run, d0ba069 sign-off, release 1.1, `make scan-check` on the final database |
 
-The ECO revision's main figures, from the same release 1.0 run (`make -j2
-signoff SIGNOFF_FLAGS=--record` on commit 8e49630), are listed below.
+The ECO revision's main figures, from the same release 1.1 run, are listed
+below.
 
 | Target | Limit | ECO revision | Commit, run |
 |---|---|---|---|
-| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +134.3 ps func, +68.0 ps shift (estimates, SRAM paths on typical views) | 8e49630, release 1.0 run |
-| Hold at every corner | >= 0 | +18.1 ps at SS, +13.5 ps at TT, +4.4 ps at FF | 8e49630, release 1.0 run |
-| Clock slew, port skew | <= 60 ps, 5% of the period | 32.7 ps, 22.8 ps | 8e49630, release 1.0 run |
-| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | 8e49630, release 1.0 run |
-| Static IR drop, power | <= 3% per rail | 2.20%, 118.4 mW (estimates) | 8e49630, release 1.0 run |
-| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | 8e49630, release 1.0 run |
-| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | 8e49630, release 1.0 run, `make scan-check` on the final database |
+| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +133.9 ps func, +1,018.2 ps shift (estimates, SRAM paths on typical views) | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Hold at every corner | >= 0 | +5.1 ps at SS, +12.9 ps at TT, +6.9 ps at FF | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Clock slew, port skew | <= 60 ps, 5% of the period | 32.5 ps, 23.2 ps | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Static IR drop, power | <= 3% per rail | 2.20%, 118.4 mW (estimates) | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | ba8e190 run, d0ba069 sign-off, release 1.1 |
+| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | ba8e190 run, d0ba069 sign-off, release 1.1, `make scan-check` on the final database |
 
 The speed grade's figures, from its release run (`make signoff-900
 SIGNOFF_FLAGS=--record` on commit 49ca5c9 from an empty build folder), are
