@@ -504,6 +504,11 @@ The findings are listed below, with the run that covers each fix.
        run's base database: hold after its route read +7.8 ps at SS and
        +6.3 ps at FF, so its repair branch did not run; the router left 0
        markers. That run's ECO revision was not signed off (G7).
+       In the release 1.1 run (commit ba8e190, signed off on d0ba069) the
+       check read +4.4 ps at SS and +6.9 ps at FF in both modes after the
+       route, the repair branch again did not run, and the ECO revision
+       gave SIGNOFF PASS with hold +5.1, +12.9 and +6.9 ps at SS, TT and
+       FF. The routed repair branch has still not run.
    * - G3
      - Integration notes sections 3, 5.1 and 10 gave figures of earlier
        passes, not of the release run.
@@ -516,6 +521,10 @@ The findings are listed below, with the run that covers each fix.
        views.
        The same scripts on the speed grade's release run (commit 49ca5c9,
        integration notes section 12).
+       For release 1.1, ``make measure-torne_ats`` and
+       ``make measure-torne_ats-eco`` ran them on the databases, views and
+       sign-off runs of the release 1.1 run of both 800 MHz revisions, and
+       integration notes sections 1.1, 3, 5.1 and 10 give those figures.
    * - G4
      - The ECO stage's 8 ps hold margin rested on the trial route's
        parasitics, and its change to the final parasitics had not been
@@ -529,6 +538,9 @@ The findings are listed below, with the run that covers each fix.
        release 1.0 trial and final routes (run record Hold drift from the
        trial route to the final route): -5.8 ps at worst at FF within
        20 ps of the target, -7.84 ps over every untouched endpoint.
+       Again on the release 1.1 run (same record, section Release 1.1):
+       -3.04 ps at worst at FF within 20 ps of the target, -8.28 ps over
+       every untouched functional endpoint at FF.
    * - G5
      - The README said that commit 8e49630 carries the annotated tag
        ``v1.0``, but a fresh clone of main holds no tag.
@@ -551,8 +563,10 @@ The findings are listed below, with the run that covers each fix.
      - ``scripts/view_timing.tcl`` on the speed grade's views written by
        commit 3286aec from its release run's database: within 0.7 ps of
        flat timing without the drivers at SS, TT and FF (integration
-       notes, section 12.7). The 800 MHz revisions' views have not been
-       compared.
+       notes, section 12.7). The 800 MHz revisions' views of release 1.1,
+       written by ``make measure-<revision>``: within 0.6 ps of flat
+       timing without the drivers and 5.9 ps with them, at SS, TT and FF,
+       in both revisions (integration notes, section 10.3).
    * - G7
      - In the first release 1.1 run (commit 49ca5c9) the base revision
        failed the 320 ps slew limit at FF on 18 pins, worst 328.4 ps on a
@@ -562,6 +576,8 @@ The findings are listed below, with the run that covers each fix.
      - The ECO stage buffers each pin above 90% of the limit in any scene
        of the trial route's extraction (commit c7e8545).
      - A dry run on the first run's trial route split five nets, the
-       failing branch among them. The release run of commit c7e8545 had
-       not ended when this was written; the item stands in
-       ``signoff/pending``.
+       failing branch among them. The release 1.1 run of the 800 MHz
+       revisions (commit ba8e190, signed off on d0ba069) split the same
+       five nets, and the electrical check passed 13 of 13 items for both
+       revisions (run record Release 1.1, section "The 800 MHz
+       revisions").

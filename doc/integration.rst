@@ -29,83 +29,90 @@ A third configuration, the 900 MHz speed grade ``torne_ats_900``, implements
 the RTL of the base revision again at a core period of 1.111 ns, in the same
 outline and with the same pins and supply pins. Section 12 describes it.
 
-Both revisions were built from an empty build folder and signed off in one
-run of ``make -j2 signoff`` on commit 8e49630, the release run (run record
-Release 1.0: both revisions from an empty build folder). Up to the global
-route, the base revision's stages read the same inputs as the fourth pass,
-with the clock tree of commit 660c706 (run record Fourth pass from the clock
-tree to sign-off). The route stage now ends after two router iterations, and
-its wires serve only the extraction for the ECO stage. That stage repaired
-hold on those parasitics to an 8 ps margin with 295 buffers and then routed
-every net again from the global route, ending with no violation (run record
-Incremental route of the ECO stage). The figures of the base revision are read
-from the final database of the release run or taken from the base revision's
-sign-off in that run, as stated with each figure.
+Both revisions were built from an empty build folder in one run of ``make
+-j2 signoff-base signoff-eco`` on commit ba8e190 and signed off on commit
+d0ba069, release 1.1 (run record Release 1.1, section "The 800 MHz
+revisions"). The base revision's stages up to the clock tree read the same
+inputs as in release 1.0. The route stage ends after two router iterations,
+and its wires serve only the extraction for the ECO stage. That stage
+repaired slew and load on those parasitics, split the loads of five pins
+near the slew limit, repaired hold to an 8 ps margin with 373 buffers and
+then routed every net again from the global route, ending with no
+violation. The figures of the base revision are read from the final
+database of that run or taken from the base revision's sign-off of it, as
+stated with each figure.
 
-The sign-off of the base revision in the release run gave SIGNOFF PASS with
-27 checks passed, and the base revision is signed off. The project's own
-checks on its final database passed in the same run: the four-state check
-after reset, the floorplan checks of the placed and the final database, the
-clock report (section 3) and the shift simulation through all 16 chains
-(section 9).
+The sign-off of the base revision gave SIGNOFF PASS with 28 checks passed,
+and the base revision is signed off. The project's own checks on its final
+database passed in the same make: the four-state check after reset, the
+floorplan checks of the placed and the final database, the clock report
+(section 3) and the shift simulation through all 16 chains (section 9).
 
 The ECO revision is built by ``make eco-tc7`` from the database of the base
 revision's ECO stage (run record Class-7 override ECO on the signed-off
-base). Its sign-off in the release run gave SIGNOFF PASS with 29 checks
-passed. Both revisions are therefore signed off. The floorplan check and the
-shift simulation through all 16 chains passed on the final database of the
-ECO revision in the same run. Its figures are taken from its sign-off in the
-release run or read from its final database, in the same way as those of the
-base revision.
+base). Its sign-off gave SIGNOFF PASS with 29 checks passed. Both revisions
+are therefore signed off. The floorplan check and the shift simulation
+through all 16 chains passed on the final database of the ECO revision in
+the same make. Its figures are taken from its sign-off or read from its
+final database, in the same way as those of the base revision. Release 1.0
+(commit 8e49630) signed off both revisions with the constraints and flow of
+that time; its figures are in its run record. In these notes "the release
+run" of the 800 MHz revisions is the release 1.1 run unless release 1.0 is
+named.
 
 1.1 Figures
 -----------
 
 The main figures of the block are listed below. Timing, clock, drop, power
-and layout check figures of each revision come from its sign-off in the
-release run, and the cell figures are read from its final database of that
-run. Figures that rest on
-the typical-only SRAM views are estimates, as noted with each.
+and layout check figures of each revision come from its sign-off in release
+1.1, and the cell figures are read from its final database of that run.
+Figures that rest on the typical-only SRAM views are estimates, as noted
+with each.
 
-.. table:: Block figures
+.. table:: Block figures, release 1.1
 
    ================================= ===================== ======================= =======================
    Figure                            Limit                 Base                    ECO revision
    ================================= ===================== ======================= =======================
-   setup slack, func, SS             >= 0                  +136.2 ps               +134.3 ps
-   setup slack, shift, SS            >= 0                  +69.4 ps                +68.0 ps
-   hold slack, SS, TT, FF            >= 0                  +16.8, +13.7, +4.2 ps   +18.1, +13.5, +4.4 ps
-   clock slew at TT                  <= 60 ps              33.5 ps                 32.7 ps
-   port register skew, SS            5% of the period      22.4 ps                 22.8 ps
-   static drop, VDD and VSS, TT      <= 3% each            2.15%, 2.20%, estimate  2.15%, 2.20%, estimate
+   setup slack, func, SS             >= 0                  +128.8 ps               +133.9 ps
+   setup slack, shift, SS            >= 0                  +1,018.3 ps             +1,018.2 ps
+   hold slack, SS, TT, FF            >= 0                  +4.9, +11.0, +7.1 ps    +5.1, +12.9, +6.9 ps
+   clock slew at TT                  <= 60 ps              32.9 ps                 32.5 ps
+   port register skew, SS            5% of the period      22.6 ps                 23.2 ps
+   static drop, worse rail, TT       <= 3% each            2.20%, estimate         2.20%, estimate
    power, workload run, TT                                 118.4 mW, estimate      118.4 mW, estimate
    DRC, LVS                          clean                 clean                   clean
-   standard cells                    about 50,000          55,326 and 4,801 taps   55,426 and 4,801 taps
-   SLVT share                        <= 35% of cells       17.4%                   17.4%
+   standard cells                    about 50,000          55,360 and 4,801 taps   55,460 and 4,801 taps
+   SLVT share                        <= 35% of cells       17.3%                   17.3%
    utilization                       56% at RTL freeze     58.4%                   58.4%
-   signal wire                                             413,172 um              415,019 um
+   signal wire                                             413,306 um              415,037 um
    ================================= ===================== ======================= =======================
 
 The worst setup path of the functional mode at SS runs from the read index of
 the descriptor FIFO into the enable of an entry's clock gate, as in the
-earlier passes. In the shift mode the worst runs from ``rst_n``, which passes
-its synchronizer in that mode, to ``rel1_valid``. The worst hold path at FF
-ends at a data input of ring 6's SRAM, so the FF hold figure is an estimate
-as well. The port register skew is the largest distance of the clock arrival
-at any of the 313 registers on port paths of ``clk`` from the mean arrival of
-section 3. Over all 9,730 registers of ``clk`` the arrivals spread over
-40.4 ps at SS. The DRC deck of the command ran on 74 of the die's 368
-windows, as in every run, and found no marker outside the 17 rules that stock
-blocks break too. The SLVT share counts SLVT cells among the standard cells
-without taps and fill.
+earlier passes. In the shift mode the reset pins are timed as tester inputs
+(section 10.5), and the worst setup path runs inside the ring node, from
+``u_ring_node.access_write_data[60]_reg`` to
+``u_config.config_param_write_data[60]_reg``, a crossing from ``ring_clk``
+to ``clk`` under its maximum delay of 1.25 ns. The worst hold path at SS runs from ``scan_in[5]`` into the scan
+input of ``g_group[2].u_release_group.clamp_half[7]_reg``, in both modes; it
+is a port path, whose reference register the sign-off chooses for itself,
+and the flow's own scenes read it about 4 ps higher. The worst hold path at
+FF ends at a data input of ring 6's SRAM, so the FF hold figure is an
+estimate as well. The port register skew is the largest distance of the
+clock arrival at any of the 313 registers on port paths of ``clk`` from the
+mean arrival of section 3. Over all 9,730 registers of ``clk`` the arrivals
+spread over 40.4 ps at SS (41.4 ps in the ECO revision). The DRC deck of the
+command ran on 74 of the die's 368 windows, as in every run, and found no
+marker outside the 17 rules that stock blocks break too. The SLVT share
+counts SLVT cells among the standard cells without taps and fill
+(``scripts/slvt_share.tcl``: 9,590 of 55,360 and 9,594 of 55,460).
 
 In the ECO revision the worst setup paths of both modes and the worst hold
-paths at SS and FF are the same as in the base revision. The worst hold path
-at SS runs from ``scan_in[3]`` into the scan input of an occupancy register
-of the admission logic, outside the release groups in which the ECO changed
-cells. Its slack rose from +16.8 to +18.1 ps when the ECO stage routed every
-net again. Over all registers of ``clk`` the arrivals of the ECO revision
-spread over 39.9 ps at SS.
+path at SS are the same as in the base revision. Its worst hold path at FF
+runs between two scan flops of the descriptor FIFO, from
+``u_desc_fifo.entry_descriptor[372]_reg`` into the scan input of
+``entry_descriptor[79]_reg``.
 
 2 Position in the switch
 ========================
@@ -167,44 +174,36 @@ The port budgets of section 5 are set against the mean clock arrival at the
 registers inside the block. The chip clock tree must deliver each clock to the
 neighbours' registers with the same latency as to those registers, or the
 difference must be taken out of the neighbours' budgets. The mean arrivals of
-the base revision, from its sign-off in the release run, are listed below. Each is
-counted from the clock edge at the input of the assumed port driver
+the base revision, from its sign-off in release 1.1, are listed below. Each
+is counted from the clock edge at the input of the assumed port driver
 (section 5.1), whose delay it includes, to the registers' clock pins, midway
 between early and late. They are the same in both modes.
 
-.. table:: Mean register clock arrival, base revision
+.. table:: Mean register clock arrival, base revision, release 1.1
 
    ============ ========== ========== ==========
    Clock        SS         TT         FF
    ============ ========== ========== ==========
-   ``clk``      355.1 ps   268.6 ps   220.7 ps
-   ``ring_clk`` 80.3 ps    62.9 ps    53.6 ps
+   ``clk``      354.1 ps   267.5 ps   219.5 ps
+   ``ring_clk`` 80.4 ps    63.0 ps    53.7 ps
    ============ ========== ========== ==========
 
-The session that writes the functional hand-off SDC (section 10.5) measures
-the same figures and prints them at the head of the file. In the shift mode
-OpenSTA does not clock the registers behind the clock gates, so the shift SDC
-prints a mean of ``clk`` without them, over 4,055 of the 9,730 registers of
-``clk``. That mean was measured on the final databases of the release run
-(commit 8e49630) and their SPEF by ``scripts/mode_clocks.tcl``, which reads
-the committed shift constraints in OpenROAD with the cell libraries of one
-corner at a time. The figures are listed below. The shift SDC of each
-revision's hand-off views prints the same figures, and the mean of
-``ring_clk`` is the same as in the functional mode.
-
-.. table:: Mean shift-mode arrival of ``clk`` without the gated registers, release run
-
-   ============== ========== ========== ==========
-   Revision       SS         TT         FF
-   ============== ========== ========== ==========
-   base           356.1 ps   270.7 ps   223.3 ps
-   ECO revision   356.0 ps   270.6 ps   223.2 ps
-   ============== ========== ========== ==========
+The session that writes each hand-off SDC (section 10.5) measures the same
+figures and prints them at the head of the file. ``scripts/mode_clocks.tcl``
+measured them again on the final databases of release 1.1 and their SPEF,
+with the committed constraints of each mode in OpenROAD and the cell
+libraries of one corner at a time (``make measure-torne_ats``). In both modes
+it clocks all 9,841 registers (9,730 on ``clk`` and 111 on ``ring_clk``) and
+gives the means above to within 0.01 ps. The shift constraints of release 1.0
+left the 5,675 registers behind the clock gates unclocked in OpenSTA, so the
+shift SDC of that release gave a mean of ``clk`` over 4,055 registers only
+(356.1 ps at SS); the shift constraints now clock every register
+(section 10.5), and the shift mean equals the functional one.
 
 The project's clock report (``make clock-report``) estimates the wires from
 placement and keeps the 17 SRAM clock pins apart, because they are clocked
 ahead of the registers on purpose (run record Fourth pass from the clock tree
-to sign-off). On the final database of the release run it reads 34.4 ps of
+to sign-off). On the final database of release 1.1 it reads 34.4 ps of
 register skew at SS and 27.9 ps at FF against its limit of 62.5 ps (5% of the
 period), with the SRAM clock pins between 345.0 and 396.5 ps at SS. The
 sign-off command, on the extracted parasitics, measured the 40.4 ps of
@@ -212,16 +211,16 @@ section 1.1.
 
 The ECO revision keeps the clock tree of the base revision, so its arrivals can
 differ only through the few cells and wires that it changes. Its mean
-arrivals, from its sign-off in the release run and counted in the same way,
-are listed below. They lie within 0.3 ps of those of the base revision.
+arrivals, from its sign-off in release 1.1 and counted in the same way, are
+listed below. They lie within 0.3 ps of those of the base revision.
 
-.. table:: Mean register clock arrival, ECO revision
+.. table:: Mean register clock arrival, ECO revision, release 1.1
 
    ============ ========== ========== ==========
    Clock        SS         TT         FF
    ============ ========== ========== ==========
-   ``clk``      355.0 ps   268.4 ps   220.5 ps
-   ``ring_clk`` 80.3 ps    62.9 ps    53.6 ps
+   ``clk``      354.4 ps   267.7 ps   219.8 ps
+   ``ring_clk`` 80.5 ps    63.0 ps    53.7 ps
    ============ ========== ========== ==========
 
 4 Resets
@@ -287,55 +286,60 @@ neighbour with a hold requirement at its inputs must cover it on its side.
 The worst slack of each interface of the base revision is listed below, in
 the functional mode, setup at SS and hold at FF, where each is smallest. The
 sign-off figures are taken from the endpoint slacks of the base revision's
-sign-off in the release run (commit 8e49630), on the final database and its
-SPEF, by ``scripts/port_slack.py``. Because the sign-off keeps only the worst
-path of each endpoint, every interface was also timed in OpenROAD by
+sign-off in release 1.1, on the final database and its SPEF, by
+``scripts/port_slack.py``. Because the sign-off keeps only the worst path of
+each endpoint, every interface was also timed in OpenROAD by
 ``scripts/port_slack.tcl`` on the same database, SPEF and committed
 functional constraints, with the cell libraries of one corner at a time and
-the worst path from or to each group of ports. Both give the same figures,
-with the same start and end points.
+the worst path from or to each group of ports (``make measure-torne_ats``).
+Both give the same figures, with the same start and end points.
 
-.. table:: Worst port slack, base revision, release run
+.. table:: Worst port slack, base revision, release 1.1
 
    ====================================== ============ ============ ============ ============
    Ports                                  Setup, SS    Setup, SS    Hold, FF     Hold, FF
                                           sign-off     OpenROAD     sign-off     OpenROAD
    ====================================== ============ ============ ============ ============
-   ``desc_valid``, ``desc_data``,         +297.6 ps    +297.6 ps    +14.8 ps     +14.8 ps
+   ``desc_valid``, ``desc_data``,         +289.4 ps    +289.4 ps    +16.0 ps     +16.0 ps
    ``time_now``
-   ``desc_ready``                         +413.4 ps    +413.4 ps    +68.4 ps     +68.4 ps
-   ``relg_ready``                         +358.0 ps    +358.0 ps    +14.9 ps     +14.9 ps
-   ``relg_valid``, ``relg_data``          +231.0 ps    +231.0 ps    +44.2 ps     +44.2 ps
-   ``drop_valid``, ``drop_pointer``       +333.7 ps    +333.7 ps    +54.7 ps     +54.7 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,525.9 ps  +4,525.9 ps  +12.7 ps     +12.7 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,686.9 ps  +4,686.9 ps  +36.6 ps     +36.6 ps
+   ``desc_ready``                         +399.2 ps    +399.2 ps    +68.0 ps     +68.0 ps
+   ``relg_ready``                         +352.8 ps    +352.8 ps    +12.2 ps     +12.2 ps
+   ``relg_valid``, ``relg_data``          +151.0 ps    +151.0 ps    +43.5 ps     +43.5 ps
+   ``drop_valid``, ``drop_pointer``       +261.4 ps    +261.4 ps    +56.0 ps     +56.0 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,527.5 ps  +4,527.5 ps  +12.2 ps     +12.2 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,684.1 ps  +4,684.1 ps  +37.1 ps     +37.1 ps
    ====================================== ============ ============ ============ ============
 
-The tightest output is ``rel3_valid``, on its path from the synchronized core
-reset register, because the 625 ps output delay leaves the least room.
+The tightest output is ``rel1_valid``, on its path from the synchronized core
+reset register ``u_core_reset.stage1_q_reg``, because the 625 ps output delay
+leaves the least room. Its slack is 80 ps below that of release 1.0
+(+231.0 ps). At SS the path reaches the pin at 821.5 ps against a required
+972.5 ps, through the reset gate of the synchronizer, a BUFx5 of fanout 8 and
+an INVx1 of fanout 5 in release group 1 whose output slew is 129.7 ps. The
+cause of the change from release 1.0 was not traced; the drop and descriptor
+outputs, which start at the same register, lost 72 and 14 ps.
 
 The worst slack of each interface of the ECO revision is listed below. It was
-measured in the same two ways on the ECO revision's final database of the
-release run and taken from its sign-off in that run. Both give the same
-figures and paths to within 0.1 ps, and the sign-off gives the setup slack of
-the descriptor inputs as 298.05 ps before rounding. Every worst
-path starts and ends where it does in the base revision, except that the
-worst ring input setup path ends at another bit of the same register.
+measured in the same two ways on the ECO revision's final database of
+release 1.1 and taken from its sign-off (``make measure-torne_ats-eco``).
+Both give the same figures, and every worst path starts and ends where it
+does in the base revision, except that the worst ring input setup path ends
+at another bit of the same register.
 
-.. table:: Worst port slack, ECO revision, release run
+.. table:: Worst port slack, ECO revision, release 1.1
 
    ====================================== ============ ============ ============ ============
    Ports                                  Setup, SS    Setup, SS    Hold, FF     Hold, FF
                                           sign-off     OpenROAD     sign-off     OpenROAD
    ====================================== ============ ============ ============ ============
-   ``desc_valid``, ``desc_data``,         +298.0 ps    +298.1 ps    +12.7 ps     +12.7 ps
+   ``desc_valid``, ``desc_data``,         +286.7 ps    +286.7 ps    +16.9 ps     +16.9 ps
    ``time_now``
-   ``desc_ready``                         +411.8 ps    +411.8 ps    +70.1 ps     +70.1 ps
-   ``relg_ready``                         +358.8 ps    +358.8 ps    +12.6 ps     +12.6 ps
-   ``relg_valid``, ``relg_data``          +227.5 ps    +227.5 ps    +45.2 ps     +45.2 ps
-   ``drop_valid``, ``drop_pointer``       +334.7 ps    +334.7 ps    +56.1 ps     +56.1 ps
-   ``ring_in_valid``, ``ring_in_data``    +4,530.3 ps  +4,530.3 ps  +12.7 ps     +12.7 ps
-   ``ring_out_valid``, ``ring_out_data``  +4,687.7 ps  +4,687.7 ps  +36.6 ps     +36.6 ps
+   ``desc_ready``                         +400.4 ps    +400.4 ps    +67.8 ps     +67.8 ps
+   ``relg_ready``                         +352.3 ps    +352.3 ps    +11.0 ps     +11.0 ps
+   ``relg_valid``, ``relg_data``          +149.9 ps    +149.9 ps    +43.5 ps     +43.5 ps
+   ``drop_valid``, ``drop_pointer``       +259.8 ps    +259.8 ps    +55.8 ps     +55.8 ps
+   ``ring_in_valid``, ``ring_in_data``    +4,526.2 ps  +4,526.2 ps  +12.0 ps     +12.0 ps
+   ``ring_out_valid``, ``ring_out_data``  +4,683.3 ps  +4,683.3 ps  +37.6 ps     +37.6 ps
    ====================================== ============ ============ ============ ============
 
 5.2 Descriptor handshake
@@ -563,8 +567,9 @@ M5 from outside the block, and chip routes are not planned across it. The
 block LEF obstructs every layer over the whole outline. In the final database
 of the base revision the wires lie on M2 to M7, and M1 carries only the vias
 down to the cell pins, as the routing check of the sign-off command found.
-The clock nets are guided on M4 to M7, but the final DEF of the release run
-holds 15,506 um of their 29,754 um of wire on M2 and M3. The last detailed
+The clock nets are guided on M4 to M7, but the final DEF of the release 1.0
+run held 15,506 um of their 29,754 um of wire on M2 and M3; this was not
+measured again on the databases of release 1.1. The last detailed
 route of the base revision ended with no violation.
 
 9 Scan
@@ -637,13 +642,15 @@ listed below.
              ``<revision>_shift.sdc``
    ========= =========================================== ===================================================
 
-``make handoff`` wrote the views of both revisions from the final databases
-of the release run, on commit 8e49630, in 4 min 25 s. The checks that this
-section reports were made on these views of both revisions.
-``scripts/view_files.py`` compares the layout, abstract, timing view headers,
-netlist and SPEF with the revision's final database and DEF, and all 17 of
-its checks passed for each revision. ``scripts/view_timing.tcl`` times the
-views in plain OpenSTA, and its figures are given in sections 10.3 and 10.5.
+The views of both revisions of release 1.1 were written from the final
+databases of its release run, in the run's clone on commit d0ba069, by the
+``make handoff-<revision>`` step of ``make measure-<revision>``, which then
+runs every check that this section reports on them (``mk/measure.mk``).
+``scripts/view_files.py`` compares the layout, abstract, timing view
+headers, early against late views, netlist and SPEF with the revision's
+final database and DEF, and all 23 of its checks passed for each revision.
+``scripts/view_timing.tcl`` times the views in plain OpenSTA, and its
+figures are given in sections 10.3 and 10.5.
 
 The corners of the views are those of the kit's cell libraries, as listed
 below. The SRAM macros have one typical view, which every corner uses with
@@ -758,11 +765,38 @@ fault of a few ps. The release run's figures are listed below, as flat minus
 view for arrivals and view minus flat for slacks, so that a positive figure is
 optimistic except for early arrivals.
 
-The comparison has been made on the speed grade's views only (section 12.7).
-The views of the base and ECO revisions written by this script have not yet
-been compared: their release run had not ended when these notes were
-written. The views of release 1.0 had neither the early view nor the derate;
-section 12.7 gives how far such views were off for the speed grade.
+The figures of the views of release 1.1 are listed below. Both revisions
+gave the same ranges to within 0.1 ps, and the table gives the range over
+both.
+
+.. table:: Timing views against flat timing with the assumed drivers, base and ECO revision, release 1.1 (ps)
+
+   ============ ==================== ============ ============ ============
+   Clock        Figure               SS           TT           FF
+   ============ ==================== ============ ============ ============
+   ``clk``      late output arrival  +1.7 to +2.0 -0.4 to 0.0  -1.0 to -0.6
+   ``clk``      early output arrival +1.2 to +1.5 -0.4 to -0.1 -1.0 to -0.7
+   ``clk``      input setup slack    +2.4 to +4.7 +2.9 to +4.2 +2.8 to +3.6
+   ``clk``      input hold slack     -3.4 to -1.3 -3.6 to -2.4 -3.3 to -2.5
+   ``ring_clk`` late output arrival  +5.7 to +5.9 +3.3 to +3.6 +1.8 to +2.0
+   ``ring_clk`` early output arrival +4.2 to +4.3 +2.6         +1.4 to +1.5
+   ``ring_clk`` input setup slack    -0.6 to +0.9 0.0 to +0.5  0.0 to +0.8
+   ``ring_clk`` input hold slack     +1.3 to +2.6 +0.6 to +1.2 -0.1 to +0.6
+   ============ ==================== ============ ============ ============
+
+The largest difference with the drivers is 5.9 ps, at ``ring_out_valid``
+at SS, within the 10 ps tolerance. Without the drivers on either side, the
+views agree with flat timing to within 0.6 ps at every output and input at
+each corner, in both revisions, against the 2 ps tolerance. The views of
+release 1.0 had neither the early view nor the derate; section 12.7 gives
+how far such views were off for the speed grade.
+
+At the reset pins the views carry no bound. In flat timing with the
+hand-off SDC (``scripts/reset_slack.tcl``), the maximum delay from
+``rst_n`` to ``u_core_reset.stage0_q_reg`` has a slack of 696.5 ps (SS),
+843.6 ps (TT) and 923.7 ps (FF) in the base revision, and that from
+``ring_rst_n`` 1,088.4, 1,130.2 and 1,151.8 ps. The ECO revision's figures
+lie within 0.3 ps of these.
 
 10.4 Netlist and SPEF
 ---------------------
@@ -790,68 +824,72 @@ delay then names its reference register clock pin directly, and the files need
 no helper. The register is chosen against the mean arrival of every corner at
 once, so one file serves all three corners. The head of each file names the
 database it was resolved on and the mean arrivals that the session measured.
-In the files of the release run, measured by ``scripts/mode_clocks.tcl`` at
-each corner, the functional reference registers lie within 0.21 ps of each
-corner's mean in both revisions. The shift reference register of ``clk``
-lies within 0.11 ps of the mean that OpenSTA sees in that mode, and 1.0 to
-1.1 ps (SS), 2.2 to 2.3 ps (TT) and 2.6 ps (FF) later than the mean over
-every register, because OpenSTA leaves out the gated registers (see below).
+In the files of release 1.1, measured by ``scripts/mode_clocks.tcl`` at each
+corner, the reference registers of both modes lie within 0.25 ps of each
+corner's mean in both revisions (``u_drop.drop_count[241]_reg`` in the base
+revision and ``u_drop.drop_count[430]_reg`` in the ECO revision for
+``clk``, ``u_ring_node.access_write_data[42]_reg`` for ``ring_clk``).
 
 The hand-off SDC holds the input drivers and output loads of section 5.1, the
 case analysis of its mode, the derates, the crossing bounds and the reset
 exceptions of the committed constraints. It is in ps and fF, and it names the
 macros' derates by their kit library names (``fakeram_256x64`` and so on).
-The files of the release run were read back in plain OpenSTA on the hand-off
+The files of release 1.1 were read back in plain OpenSTA on the hand-off
 netlist and SPEF of each revision, one corner at a time. The worst slacks
-are listed below beside those of the final stage and of the sign-off.
+are listed below beside those of the final stage (the ECO stage's own
+scenes, which time both modes at SS and FF in one session) and of the
+sign-off.
 
-.. table:: Worst slack of the hand-off views read back, release run (ps)
+.. table:: Worst slack of the hand-off views read back, release 1.1 (ps)
 
    ============== ================ ======================== ========================
    Mode, corner   Check            Base: views, final,      ECO: views, final,
                                    sign-off                 sign-off
    ============== ================ ======================== ========================
-   func, SS       setup            136.2, 136.2, 136.2      134.3, 134.3, 134.3
-   func, SS       hold             16.7, 12.6, 16.8         17.2, 12.7, 18.1
-   func, FF       setup            363.8, 366.4, 363.9      360.6, 363.5, 362.1
-   func, FF       hold             4.2, 4.2, 4.2            4.4, 4.4, 4.4
-   shift, SS      setup            67.4, 67.4, 69.4         65.5, 65.5, 68.0
-   shift, SS      hold             16.9, 16.9, 16.8         17.8, 17.8, 18.1
-   shift, FF      setup            318.5, 318.5, 321.7      316.1, 316.0, 317.5
-   shift, FF      hold             4.3, 4.3, 4.2            5.9, 5.9, 4.4
+   func, SS       setup            128.8, 128.8, 128.8      133.9, 133.9, 133.9
+   func, SS       hold             9.5, 9.0, 4.9            9.3, 4.4, 5.1
+   func, TT       setup            266.0, -, 267.6          265.8, -, 265.6
+   func, TT       hold             13.0, -, 11.0            13.0, -, 12.9
+   func, FF       setup            335.6, 335.0, 335.7      335.7, 336.6, 335.7
+   func, FF       hold             7.1, 7.1, 7.1            6.9, 6.9, 6.9
+   shift, SS      setup            1,018.3, 1,018.3,        1,018.2, 1,018.2,
+                                   1,018.3                  1,018.2
+   shift, SS      hold             9.5, 9.0, 4.9            9.3, 4.4, 5.1
+   shift, FF      setup            1,131.3, 1,131.3,        1,131.4, 1,131.4,
+                                   1,131.3                  1,131.4
+   shift, FF      hold             7.1, 7.1, 7.1            6.9, 6.9, 6.9
    ============== ================ ======================== ========================
 
-Six of the eight figures of each revision agree with the final stage to
-within 0.1 ps. The functional hold at SS reads 4.1 and 4.5 ps higher and the
-functional setup at FF 2.6 and 2.9 ps lower than the final stage, whose
-session times both modes at SS and FF together. In the functional mode the
-views agree with the sign-off to within 0.9 ps at SS and 1.5 ps at FF. The
-shift setup reads 1.4 to 3.2 ps lower than the sign-off. These differences
-were not traced further.
+Setup agrees with the sign-off to within 1.6 ps in every row, and hold at FF
+to within 0.1 ps. Hold at SS reads 4.2 to 4.6 ps higher in the views than in
+the sign-off, on the port path from ``scan_in[5]`` of section 1.1: the
+sign-off and the views' session each choose the reference register of the
+port delay for themselves, and so does the flow (run record Hold drift from
+the trial route to the final route). The ECO revision's final-stage hold at
+SS (4.4 ps) is the class-7 stage's own check on its extraction. These
+differences were not traced further.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held at
-1. In the shift mode it therefore leaves the registers behind the clock gates
-unclocked, and 5,675 endpoints of the third pass are unconstrained there. They
-are the gated registers themselves and the registers and scan outputs that
-follow them along the chains. That holds for the committed constraints as
-well. Measured again on the release run with the constraints of commit
-8e49630, 5,675 of the 9,841 registers are unclocked and 5,675 endpoints are
-unconstrained in each revision, at SS, TT and FF with the committed shift
-constraints in OpenROAD and at SS and FF with the hand-off shift SDC in
-plain OpenSTA. The block's sign-off times those registers itself, and a
-chip-level run in OpenSTA with the views of release 1.0 shows the same gap.
+With the hand-off SDC of either mode, no endpoint is unconstrained at SS,
+TT or FF in either revision.
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1. The shift constraints of release 1.0 held ``scan_en`` at 1, so the
+registers behind the clock gates were unclocked in that mode, and 5,675
+endpoints (the gated registers and the registers and scan outputs that
+follow them along the chains) were unconstrained with the committed and the
+hand-off shift constraints of that release. A chip-level run in OpenSTA with
+the views of release 1.0 shows the same gap; the block's sign-off timed
+those registers itself.
 
 The shift constraints of release 1.1 hold the scan flops' SE pins at 1
 instead of ``scan_en``, so the clock passes every gate and ``scan_en`` is
-timed at each gate's test enable. Shift SDC files written from the final
-databases of the release 1.0 run with these constraints, by
-``flow/views.tcl`` as ``make handoff`` does, leave no endpoint unconstrained
-at SS and FF in either revision when read with the hand-off netlist and SPEF
-by ``scripts/view_timing.tcl``. On those databases the new hold check of
-``rst_n`` to ``u_core_reset.stage0_q_reg/D`` reads -24.7 ps at SS (base) and
--25.3 ps (ECO revision), which the flow's hold repair now sees in its shift
-scenes. Views of both revisions with these constraints follow from their
-release 1.1 run.
+timed at each gate's test enable. ``scripts/mode_clocks.tcl`` finds every
+register clocked in the shift mode, and the readback above finds no
+unconstrained endpoint. The reset pins are timed in the shift mode as tester
+inputs in the 0.5 ns window of the other tester inputs, since ``scan_mode``
+bypasses the synchronizers; the flow's hold repair sees the hold check of
+``rst_n`` to ``u_core_reset.stage0_q_reg/D`` in its shift scenes (it read
+-24.7 ps on the release 1.0 databases before that repair).
 
 11 Functional ECO revision
 ==========================

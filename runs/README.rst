@@ -64,6 +64,11 @@ runs that decided something are listed after the table.
    800 1.1 run 1 ECO stage   49ca5c9  ECO route      +132.7    0         +6.3      -                 0      -
    800 1.1 run 1 sign-off    49ca5c9  final          +132.7    0         +6.3      -                 0      8,731
    800 1.1 run 1 class-7     49ca5c9  ECO route      -         -         +6.3      -                 0      -
+   800 1.1 run 2 trial route ba8e190  route          +135.0    0         -2.8      0                 2,434  -
+   800 1.1 run 2 ECO stage   ba8e190  ECO route      +128.8    0         +7.1      0                 0      -
+   800 1.1 run 2 sign-off    d0ba069  final          +128.8    0         +4.9      0                 0      8,732
+   800 1.1 run 2 class-7     ba8e190  ECO route      +133.9    0         +4.4      0                 0      -
+   800 1.1 run 2 ECO rev.    d0ba069  final          +133.9    0         +5.1      0                 0      8,741
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 Records:

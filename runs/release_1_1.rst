@@ -272,8 +272,9 @@ release 1.0 record does not give.
 The shift setup slack grew from +69.4 ps to +1,018.3 ps because the reset
 pins are now timed as tester inputs in the shift mode (the 1.0 figure was
 the path from ``rst_n`` through the bypassed synchronizer under the 1.25 ns
-reset bound); the worst shift setup path now runs inside the ring node at
-10 ns. The hold at SS fell from +16.8 ps to +4.9 ps on the path from
+reset bound); the worst shift setup path is now a crossing from the ring
+node's ``access_write_data[60]_reg`` to ``u_config`` under its maximum delay
+of 1.25 ns. The hold at SS fell from +16.8 ps to +4.9 ps on the path from
 ``scan_in[5]`` to the scan input of ``g_group[2].u_release_group.clamp_half[7]_reg``,
 in both modes. The ECO stage's own scenes read +9.0 ps at SS; the
 difference of about 4 ps on port paths is that of the reference register,
