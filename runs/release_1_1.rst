@@ -238,6 +238,12 @@ since no stage input had changed.
   final database (26 of 26) and the scan shift through all 16 chains
   (17 of 17) passed.
 
+``signoff run --release`` on the same databases, in the same clone on
+commit 660424f (which changes no stage input and holds the rows of this
+run in ``runs/signoff.csv``), gave SIGNOFF PASS for ``torne_ats`` with 29
+checks passed (record 21 of 21) and for ``torne_ats-eco`` with 30 (record
+22 of 22).
+
 The class-7 stage (71.0 min) added 108 cells and routed every net again with
 0 markers. Its own hold check on its extraction read +4.4 ps at SS and
 +6.9 ps at FF in both modes, so its repair branch did not run.
@@ -284,19 +290,39 @@ data input of ring 6, and the worst functional setup path at SS runs from
 the descriptor FIFO's read index to the enable of an entry's clock gate, as
 in release 1.0.
 
+The speed grade on the release commit
+=====================================
+
+A fresh clone of commit ba8e190 with an empty build folder of its own ran
+``make grt-900`` beside the run of the 800 MHz revisions, from 17:59 UTC:
+the base revision up to its power grid stage (2.1 min) and the speed grade
+from synthesis to global route (18.5 min). The clone was then moved to
+commit d0ba069, which changes no stage input, and ran ``make signoff-900
+SIGNOFF_FLAGS=--record`` from 20:43 UTC, after the class-7 stage of the
+800 MHz run had ended, so that no two detailed routes shared the machine.
+
+The trial route took 1,894 s (beside the sign-off of the ECO revision) and
+gave the same slack and markers as both earlier release runs of the speed
+grade: setup +53.9 ps at SS, hold -3.4 ps at FF before repair, 2,394
+markers. The first ECO stage was killed by the kernel for want of memory at
+21:58 UTC, 6 min into the router's second optimization iteration (28.6 GB),
+while a CI run and ``signoff run --release`` of the base revision ran
+beside it. The make was started again at 22:00 UTC on the same build
+folder, and it redid the
+ECO stage from the saved trial route; no other stage ran again.
+
 What was not checked
 ====================
 
-- The two 800 MHz revisions are not signed off on this release's commit.
-  Their first release run failed the base revision's slew limit (above),
-  and the run on commit c7e8545 had not ended when this record was
-  written. The class-7 stage's routed repair branch has never run: its
-  check found no hold miss in the first run, and its repair was run up to
-  the route on a copy of the release 1.0 ECO database.
+- The class-7 stage's routed repair branch has never run: its check found
+  no hold miss in either release 1.1 run of the ECO revision, and its repair
+  was run up to the route on a copy of the release 1.0 ECO database.
 - The speed grade was signed off on commit 49ca5c9. Commit c7e8545 changes
-  its ECO stage too (the slew pass), so the speed grade has no sign-off on
-  the release's last commit, and its run on that commit is still to be
-  made.
+  its ECO stage too (the slew pass), so its sign-off on release 1.1 rests
+  on its run on d0ba069 (section "The speed grade on the release commit").
+- The release run of the 800 MHz revisions was signed off in a second make
+  on the same databases, after the pending row was removed; the make from
+  an empty build folder itself ended with SIGNOFF FAIL on that row alone.
 - The shift constraints clock every register only if its scan cell's name
   starts with SDF. A scan cell of another name would keep its SE pin free,
   which is pessimistic. The written hand-off shift SDC holds one case line

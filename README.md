@@ -40,7 +40,9 @@ flow stage reads.
   `torne_ats` SIGNOFF PASS with 28 checks passed, `torne_ats-eco` SIGNOFF
   PASS with 29 checks passed, and the project's own checks passed (the
   four-state check and its counter-test, the floorplan and scan target
-  checks, the clock report and the scan shift through all 16 chains). The
+  checks, the clock report and the scan shift through all 16 chains).
+  `signoff run --release` on the same databases gave SIGNOFF PASS for both
+  (29 and 30 checks passed, record 21 of 21 and 22 of 22). The
   inputs of both revisions changed since release 1.0 (the period taken from
   `CORE_PERIOD`, the shift constraints, the ECO stage's slew and hold passes
   and the class-7 stage's hold check), so both were rebuilt.
