@@ -252,6 +252,24 @@ revision at 1,250 ps. The period is 139 ps shorter and the slack 100.2 ps
 smaller, because the flow at the new period made the loop path 38.8 ps
 faster. The worst path into the loop keeps 92.6 ps.
 
+The same target on the speed grade's final database of its release 1.1 run
+(commit d0ba069, record Release 1.1, section "The speed grade on the
+release commit") gave:
+
+::
+
+   LOOP routed ss setup loop slack 184.8 ps depth 17 from u_shaper_update.bucket_state[0]_reg to u_shaper_update.result_eligibility[13]_reg/D
+   LOOP routed ss setup worst slack 91.9 ps depth 18 from u_shaper_update.bucket_from_memory_reg to u_shaper_update.result_eligibility[1]_reg/D
+   LOOP routed ss hold loop slack 55.6 ps depth 0 from u_shaper_update.result_eligibility[16]_reg to u_shaper_update.result_eligibility[18]_reg/SI
+   LOOP routed ss hold worst slack 39.4 ps depth 0 from u_shaper_update.bucket_retire[2]_reg to u_shaper_update.bucket_state[1]_reg/SI
+   LOOP routed ff setup loop slack 556.3 ps depth 17 from u_shaper_update.bucket_state[0]_reg to u_shaper_update.result_eligibility[13]_reg/D
+   LOOP routed ff setup worst slack 502.5 ps depth 18 from u_shaper_update.bucket_from_memory_reg to u_shaper_update.result_eligibility[1]_reg/D
+   LOOP routed ff hold loop slack 23.2 ps depth 0 from u_shaper_update.result_eligibility[16]_reg to u_shaper_update.result_eligibility[18]_reg/SI
+   LOOP routed ff hold worst slack 13.2 ps depth 0 from u_shaper_update.bucket_retire[2]_reg to u_shaper_update.bucket_state[1]_reg/SI
+
+The loop path keeps 184.8 ps at SS, within 1 ps of the run of commit
+49ca5c9, and the worst path into the loop 91.9 ps.
+
 8 Not checked
 =============
 
