@@ -930,20 +930,24 @@ limits as the base revision apart from the period and the crossing bound.
 ``make signoff-900`` signs it off, and ``make handoff-torne_ats_900`` writes
 its views under ``build/handoff/torne_ats_900/``.
 
-The figures of this section come from the speed grade's release run, one
-``make signoff-900 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 49ca5c9
-with an empty build folder. Its sign-off gave SIGNOFF PASS with 29 checks
-passed, and the speed grade is signed off. Antenna, rebuilt, levels, faults
-and record were not applicable. The project's own checks on the final database
-passed in the same run: the four-state check after reset and its counter-test,
-the floorplan check, the clock report and the shift simulation through all 16
-chains (17 of 17 checks).
+The speed grade is signed off in release 1.1: a fresh clone with an empty
+build folder built it and ran ``make signoff-900 SIGNOFF_FLAGS=--record``
+on commit d0ba069 (run record Release 1.1, section "The speed grade on the
+release commit"). Its sign-off gave SIGNOFF PASS with 29 checks passed, and
+the project's own checks on the final database passed in the same make: the
+four-state check after reset and its counter-test, the floorplan check, the
+clock report and the shift simulation through all 16 chains (17 of 17
+checks). Section 12.8 gives the figures of that run.
 
-Sign-off figures are taken from that run's sign-off. The other figures were
-measured on its final database, SPEF and hand-off views at a core period of
-1,111 ps with the scripts of sections 3, 5.1 and 10. An earlier release run on
-commit 0603411 failed the sign-off's electrical check on the slew of two nets,
-which the ECO stage of commit 49ca5c9 now repairs (run record Release 1.1).
+Sections 12.1 to 12.7 give the figures of the speed grade's first signed-off
+run, one ``make signoff-900 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit 49ca5c9 with an empty build folder (SIGNOFF PASS, 29 checks passed),
+whose ECO stage had no slew pass yet. Sign-off figures are taken from that
+run's sign-off. The other figures were measured on its final database, SPEF
+and hand-off views at a core period of 1,111 ps with the scripts of sections
+3, 5.1 and 10. An earlier release run on commit 0603411 failed the
+sign-off's electrical check on the slew of two nets, which the ECO stage of
+commit 49ca5c9 now repairs (run record Release 1.1).
 
 12.1 Drop-in
 ------------
@@ -1269,3 +1273,50 @@ register clock arrival, the maximum delay from ``rst_n`` has a slack of
 
 No chip-level run was made with the views. The SRAM paths, the power and the
 static drop rest on the typical-only SRAM views and are estimates.
+
+12.8 Release 1.1 run
+--------------------
+
+The speed grade's release 1.1 run on commit d0ba069 gave the figures below,
+beside those of the run of commit 49ca5c9 that sections 12.1 to 12.7 give.
+Its ECO stage has the slew pass of commit c7e8545, which split the loads of
+five nets. The stages up to the trial route gave the same slack and markers
+in both runs. Figures that rest on the typical-only SRAM views are
+estimates.
+
+.. table:: Speed grade, release 1.1 run against the run of commit 49ca5c9
+
+   ================================= ================= ======================= =======================
+   Figure                            Limit             d0ba069, release 1.1    49ca5c9
+   ================================= ================= ======================= =======================
+   setup slack, func, SS             >= 0              +47.0 ps                +49.8 ps
+   setup slack, shift, SS            >= 0              +870.2 ps               +869.7 ps
+   setup slack, func, TT, FF         >= 0              +157.5, +223.8 ps       +161.6, +224.5 ps
+   hold slack, SS, TT, FF            >= 0              +16.5, +12.2, +6.2 ps   +13.9, +12.3, +6.4 ps
+   clock slew at TT                  <= 60 ps          44.9 ps                 43.4 ps
+   port register skew                5% of the period  21.4 ps                 21.6 ps
+   skew over the tree, SS                              41.6 ps                 41.9 ps
+   register skew, clock report       55.6 ps           38.6 ps SS, 31.1 ps FF  38.6 ps SS, 31.1 ps FF
+   mean arrival of ``clk``, SS                         370.5 ps                370.4 ps
+   static drop, VDD and VSS, TT      <= 3% each        2.30%, 2.37%, estimate  2.30%, 2.37%, estimate
+   power, workload run, TT                             125.8 mW, estimate      125.8 mW, estimate
+   standard cells                    about 50,000      55,316                  55,311
+   SLVT share                        <= 35% of cells   17.3%                   17.3%
+   utilization                       56% at RTL freeze 58.3%                   58.3%
+   signal wire                                         412,570 um              412,514 um
+   shaper loop setup slack, SS                         184.8 ps                183.9 ps
+   ================================= ================= ======================= =======================
+
+The worst functional setup path at SS runs from
+``u_core_reset.stage1_q_reg/QN`` to ``rel1_valid``, as before, and the
+worst shift setup path is the crossing from
+``u_ring_node.access_write_data[58]_reg`` to
+``u_config.config_param_write_data[58]_reg``. The worst hold at SS (+16.5
+ps, both modes) runs from ``scan_in[8]`` into the scan input of
+``u_enqueue.g_ring[5].u_write_buffer.g_slot[3].entry[22]_reg``, and the worst
+hold at FF (+6.2 ps, both modes) is the path into
+``u_enqueue.g_ring[6].u_write_buffer.forward_slot[4]_reg/D`` of section 12.5.
+The frozen check passed 8 of 8 items against the base revision's power grid
+stage of the same clone, and the floorplan check 29 of 29, with 0 of 17
+macros moved and 77,473 supply shapes equal. The chains have the lengths and
+polarities of section 12.1.

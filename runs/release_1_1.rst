@@ -311,15 +311,62 @@ beside it. The make was started again at 22:00 UTC on the same build
 folder, and it redid the
 ECO stage from the saved trial route; no other stage ran again.
 
+In the ECO stage ``repair_design`` inserted 3 buffers on 2 nets, the slew
+pass split five nets (``net4596``, ``net4608``, ``net4594``, ``net4665`` and
+``net4566``, 7 to 18 loads each), and the hold repair inserted 456 buffers.
+The route of every net ended with 0 markers, and the stage's own scenes
+read setup +51.8 ps and hold +11.4 ps at SS, hold +6.2 ps at FF, and shift
+setup +870.2 ps at SS. The stage took 2,858 s and the final stage, GDS,
+views and picture 7.1 min. The make ended by 23:10 UTC without error.
+
+``signoff run signoff/torne_ats_900.toml -j 12 --record`` gave SIGNOFF PASS
+with 29 checks passed, among them lock (3 of 3), frozen (8 of 8 against the
+base revision's power grid stage of the same clone), goals (5 of 5, with
+the die of 33,548 um2), electrical (13 of 13) and equiv (6 of 6), and
+antenna, rebuilt, levels, faults and record not applicable. The project's
+own checks passed in the same make: the four-state check and its
+counter-test, the floorplan and scan target check on the final database
+with the drop-in items (29 of 29; 0 of 17 macros moved and 77,473 supply
+shapes equal), the clock report (register skew 38.6 ps at SS and 31.1 ps at
+FF, against 55.6 ps) and the scan shift through all 16 chains (17 of 17).
+
+.. table:: Speed grade, release 1.1 run against the run of 49ca5c9
+
+   =============================== ================== ==================
+   Figure                          49ca5c9            d0ba069 (1.1)
+   =============================== ================== ==================
+   verdict                         PASS               PASS
+   setup, func SS                  +49.8 ps           +47.0 ps
+   setup, shift SS                 +869.7 ps          +870.2 ps
+   hold, SS / TT / FF              +13.9 / +12.3 /    +16.5 / +12.2 /
+                                   +6.4 ps            +6.2 ps
+   port skew, worst                21.6 ps            21.4 ps
+   skew over the tree, SS          41.9 ps            41.6 ps
+   clock slew, TT                  43.4 ps            44.9 ps
+   static drop, worse rail         2.37%              2.37%
+   power, workload at TT           125.8 mW           125.8 mW
+   placed cells                    55,311             55,316
+   SLVT share                      17.3%              17.3%
+   utilization                     58.3%              58.3%
+   wire                            412,514 um         412,570 um
+   vias                            627,335            627,778
+   =============================== ================== ==================
+
+Slack, drop and power figures that touch the SRAMs rest on their
+typical-only views and are estimates. ``make loop-routed`` on the final
+database gave the shaper loop 184.8 ps of setup slack at SS (record Shaper
+loop restructuring).
+
+
 What was not checked
 ====================
 
 - The class-7 stage's routed repair branch has never run: its check found
   no hold miss in either release 1.1 run of the ECO revision, and its repair
   was run up to the route on a copy of the release 1.0 ECO database.
-- The speed grade was signed off on commit 49ca5c9. Commit c7e8545 changes
-  its ECO stage too (the slew pass), so its sign-off on release 1.1 rests
-  on its run on d0ba069 (section "The speed grade on the release commit").
+- The speed grade's release 1.1 run redid its ECO stage once, after the
+  kernel killed the first try for want of memory; the make was not started
+  again from an empty build folder.
 - The release run of the 800 MHz revisions was signed off in a second make
   on the same databases, after the pending row was removed; the make from
   an empty build folder itself ended with SIGNOFF FAIL on that row alone.
@@ -327,10 +374,17 @@ What was not checked
   starts with SDF. A scan cell of another name would keep its SE pin free,
   which is pessimistic. The written hand-off shift SDC holds one case line
   per scan flop (about 1 MB).
-- The hand-off views read back in plain OpenSTA give 3.6 ps more setup than
-  the sign-off on the ``rel1_valid`` path and 3.3 ps less hold at SS, and
-  the timing view's outputs are 36 to 49 ps earlier than flat timing at SS.
-  Neither difference was traced (integration notes, section 12.7).
-- The two runs' trial routes gave the same slack and the same 2,394
-  markers. Their final routes are not a repeat test, because the second
-  run's ECO stage repaired slew as well.
+- The hand-off views read back in plain OpenSTA give hold at SS 4.2 to
+  4.6 ps above the sign-off in both 800 MHz revisions, and the speed
+  grade's views of commit 49ca5c9 gave 3.6 ps more setup on the
+  ``rel1_valid`` path and 3.3 ps less hold at SS than its sign-off. The
+  sessions choose the reference register of the port delays each for
+  itself; the differences were not traced further (integration notes,
+  sections 10.5 and 12.7).
+- The setup slack of ``rel1_valid`` in the base revision fell from
+  +231.0 ps (``rel3_valid``) in release 1.0 to +151.0 ps; the path runs
+  from the core reset synchronizer through an INVx1 with 129.7 ps of slew.
+  Its cause was not traced (integration notes, section 5.1).
+- The speed grade's three trial routes gave the same slack and the same
+  2,394 markers. Their final routes are not a repeat test, because the ECO
+  stage changed between the runs.

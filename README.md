@@ -11,7 +11,7 @@ to egress. The block is one flat level in ASAP7 with 17 SRAM macros and about
 
 ![Routed Torne-ATS, M2 blue, M3 green, M4 red](runs/layout.png)
 
-The picture shows the final base revision of the release 1.0 run from its GDS (drawn by
+The picture shows the final base revision of the release 1.1 run (commit ba8e190) from its GDS (drawn by
 `flow/layout_picture.py`), 223 um wide, with the signal metals M2 to M4. The
 macros have no layout of their own in the kit, so they are the black
 rectangles in the north and south rows.
@@ -46,12 +46,21 @@ flow stage reads.
   inputs of both revisions changed since release 1.0 (the period taken from
   `CORE_PERIOD`, the shift constraints, the ECO stage's slew and hold passes
   and the class-7 stage's hold check), so both were rebuilt.
-- The speed grade `torne_ats_900` was signed off on commit 49ca5c9 (record
-  Release 1.1: the 900 MHz speed grade from an empty build folder). The slew
-  pass of commit c7e8545 changes its ECO stage too, so that sign-off does
-  not stand for release 1.1. Its release run on d0ba069 from an empty build
-  folder had not ended when this was written; its figures below are those
-  of 49ca5c9.
+- The speed grade `torne_ats_900` is signed off in release 1.1. A fresh
+  clone of ba8e190 with an empty build folder of its own built it to global
+  route beside the run above, and then, moved to d0ba069, ran `make
+  signoff-900 SIGNOFF_FLAGS=--record` (record Release 1.1, section "The
+  speed grade on the release commit"). Its ECO stage was killed once for
+  want of memory while other jobs ran beside the router, and ran again
+  from the saved trial route. The sign-off gave SIGNOFF PASS with 29 checks
+  passed (frozen 8 of 8 against the base revision's power grid stage, goals
+  5 of 5 with the outline goal, electrical 13 of 13), and the project's own
+  checks passed in the same make: the four-state check and its
+  counter-test, the floorplan and scan target check with the drop-in items
+  (29 of 29), the clock report against 5% of 1.111 ns and the scan shift
+  through all 16 chains (17 of 17). `signoff run --release` on the same
+  database passed as well (see the record). The speed grade was first
+  signed off on commit 49ca5c9, before the slew pass of commit c7e8545.
 - `make signoff` builds and signs off all three configurations, the 800 MHz
   revisions first (about 3 h 10 min for them on this machine, and about 2 h
   for the speed grade). Stages up to the clock tree repeat byte for byte,
@@ -64,8 +73,9 @@ flow stage reads.
   the base placement with its floorplan check and early sign-off, the scan
   shift simulation, the ECO revision's lock, design and bench checks, and
   the speed grade's lock and design checks and early sign-off on its
-  synthesized netlist. On commit 49ca5c9 it passed in 13 min 38 s on this
-  machine, beside a flow run.
+  synthesized netlist. On commit 44388f8 it passed in 823 s (13 min 43 s)
+  on this machine with an empty HOME and ``.ci/run``; the commits after it
+  change documentation, records and `runs/signoff.csv` only.
 
 `signoff/pending` is empty and has been removed. The weaknesses that stay
 listed are in the release records' sections "What was not checked".
@@ -159,28 +169,28 @@ below.
 | DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | ba8e190 run, d0ba069 sign-off, release 1.1 |
 | Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | ba8e190 run, d0ba069 sign-off, release 1.1, `make scan-check` on the final database |
 
-The speed grade's figures, from its release run (`make signoff-900
-SIGNOFF_FLAGS=--record` on commit 49ca5c9 from an empty build folder), are
-listed below against its own limits. Figures that rest on the typical-only
+The speed grade's figures, from its release 1.1 run (`make signoff-900
+SIGNOFF_FLAGS=--record` on commit d0ba069, empty build folder from
+ba8e190), are listed below against its own limits. Figures that rest on the typical-only
 SRAM views are estimates.
 
 | Target | Limit | 900 MHz speed grade | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 38 ps uncertainty | 1.111 ns, WNS >= 0 | WNS +49.8 ps func, +869.7 ps shift (10 ns), TNS 0 (func TT +161.6 ps, FF +224.5 ps); estimates, SRAM paths on typical views | 49ca5c9, speed grade release run |
-| Hold at every corner, 10 ps uncertainty | >= 0 | +13.9 ps at SS, +12.3 ps at TT, +6.4 ps at FF | 49ca5c9, speed grade release run |
-| Clock skew, clk | 5% of 1.111 ns at port registers | port skew 21.6 ps (the sign-off's worst over modes and corners), 41.9 ps over the tree at SS; register skew 38.6 ps at SS and 31.1 ps at FF against 55.6 ps by `scripts/clock_report.tcl` (placement wire estimate) | 49ca5c9, speed grade release run, sign-off and clock report on the final database |
-| Clock slew | <= 60 ps | 43.4 ps at TT | 49ca5c9, speed grade release run |
-| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | 49ca5c9, speed grade release run |
-| Throughput, latencies | >= 995 per 1,000 cycles, <= 10 and <= 9 cycles | 1000 per 1,000 cycles, 8 and 8 cycles | 49ca5c9, speed grade release run (bench) |
-| Size | limit 100,000 cells | 52,702 synthesized, 55,311 placed in the final database | 49ca5c9, speed grade release run |
-| Utilization | 56% at RTL freeze | 58.3% at the end with hold buffers | 49ca5c9, speed grade release run |
-| Outline and drop-in | die 33,500 to 33,600 um2, same outline, pins, ports, macros and grid as the base revision | die 223.074 x 150.390 um (33,548 um2); frozen 8 of 8 against the base revision's power grid stage; floorplan check 29 of 29 with the drop-in items | 49ca5c9, speed grade release run |
-| SLVT share | <= 35% of cells | 17.3% (9,590 of 55,311 standard cells of the final database, taps and fill left out) | 49ca5c9, speed grade release run, `scripts/slvt_share.tcl` on the final database |
-| Routing layers | signals M1 to M7, power M8 and M9 | 412,514 um of wire, 627,335 vias, 0 router violations | 49ca5c9, speed grade release run |
-| Power, workload at TT | - | 125.8 mW (estimate) | 49ca5c9, speed grade release run |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.37% on the worse rail (estimate) | 49ca5c9, speed grade release run |
-| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 49ca5c9, speed grade release run |
-| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | 49ca5c9, speed grade release run, `make scan-check` on the final database |
+| Core clock at SS, 5% OCV, 38 ps uncertainty | 1.111 ns, WNS >= 0 | WNS +47.0 ps func, +870.2 ps shift (10 ns), TNS 0 (func TT +157.5 ps, FF +223.8 ps); estimates, SRAM paths on typical views | d0ba069, speed grade release 1.1 run |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +16.5 ps at SS, +12.2 ps at TT, +6.2 ps at FF | d0ba069, speed grade release 1.1 run |
+| Clock skew, clk | 5% of 1.111 ns at port registers | port skew 21.4 ps (the sign-off's worst over modes and corners), 41.6 ps over the tree at SS; register skew 38.6 ps at SS and 31.1 ps at FF against 55.6 ps by `scripts/clock_report.tcl` (placement wire estimate) | d0ba069, speed grade release 1.1 run, sign-off and clock report on the final database |
+| Clock slew | <= 60 ps | 44.9 ps at TT | d0ba069, speed grade release 1.1 run |
+| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | d0ba069, speed grade release 1.1 run |
+| Throughput, latencies | >= 995 per 1,000 cycles, <= 10 and <= 9 cycles | 1000 per 1,000 cycles, 8 and 8 cycles | d0ba069, speed grade release 1.1 run (bench) |
+| Size | limit 100,000 cells | 52,702 synthesized, 55,316 placed in the final database | d0ba069, speed grade release 1.1 run |
+| Utilization | 56% at RTL freeze | 58.3% at the end with hold buffers | d0ba069, speed grade release 1.1 run |
+| Outline and drop-in | die 33,500 to 33,600 um2, same outline, pins, ports, macros and grid as the base revision | die 223.074 x 150.390 um (33,548 um2); frozen 8 of 8 against the base revision's power grid stage; floorplan check 29 of 29 with the drop-in items (0 of 17 macros moved, 77,473 supply shapes equal) | d0ba069, speed grade release 1.1 run |
+| SLVT share | <= 35% of cells | 17.3% (9,590 of 55,316 standard cells of the final database, taps and fill left out) | d0ba069, speed grade release 1.1 run, `scripts/slvt_share.tcl` on the final database |
+| Routing layers | signals M1 to M7, power M8 and M9 | 412,570 um of wire, 627,778 vias, 0 router violations | d0ba069, speed grade release 1.1 run |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.37% (16.6 mV) on the worse rail (estimate) | d0ba069, speed grade release 1.1 run |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | d0ba069, speed grade release 1.1 run |
+| Power, workload at TT | - | 125.8 mW (estimate) | d0ba069, speed grade release 1.1 run |
+| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | d0ba069, speed grade release 1.1 run, `make scan-check` on the final database |
 
 ## RTL freeze
 
