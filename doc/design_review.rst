@@ -524,7 +524,9 @@ The findings are listed below, with the run that covers each fix.
        For release 1.1, ``make measure-torne_ats`` and
        ``make measure-torne_ats-eco`` ran them on the databases, views and
        sign-off runs of the release 1.1 run of both 800 MHz revisions, and
-       integration notes sections 1.1, 3, 5.1 and 10 give those figures.
+       integration notes sections 1.1, 3, 5.1 and 10 give those figures;
+       ``make measure-torne_ats_900`` on the speed grade's release 1.1 run
+       (commit d0ba069, integration notes section 12.8).
    * - G4
      - The ECO stage's 8 ps hold margin rested on the trial route's
        parasitics, and its change to the final parasitics had not been
@@ -566,7 +568,9 @@ The findings are listed below, with the run that covers each fix.
        notes, section 12.7). The 800 MHz revisions' views of release 1.1,
        written by ``make measure-<revision>``: within 0.6 ps of flat
        timing without the drivers and 5.9 ps with them, at SS, TT and FF,
-       in both revisions (integration notes, section 10.3).
+       in both revisions (integration notes, section 10.3); the speed
+       grade's views of its release 1.1 run: 0.7 ps and 5.8 ps (section
+       12.8).
    * - G7
      - In the first release 1.1 run (commit 49ca5c9) the base revision
        failed the 320 ps slew limit at FF on 18 pins, worst 328.4 ps on a
@@ -580,4 +584,5 @@ The findings are listed below, with the run that covers each fix.
        revisions (commit ba8e190, signed off on d0ba069) split the same
        five nets, and the electrical check passed 13 of 13 items for both
        revisions (run record Release 1.1, section "The 800 MHz
-       revisions").
+       revisions"). The speed grade's release 1.1 run on d0ba069 split five
+       nets of its own and passed electrical 13 of 13.

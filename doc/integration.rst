@@ -1320,3 +1320,36 @@ The frozen check passed 8 of 8 items against the base revision's power grid
 stage of the same clone, and the floorplan check 29 of 29, with 0 of 17
 macros moved and 77,473 supply shapes equal. The chains have the lengths and
 polarities of section 12.1.
+
+``make measure-torne_ats_900`` wrote the speed grade's hand-off views from
+the final database of this run and measured them as for the 800 MHz
+revisions (section 10):
+
+- ``scripts/view_files.py`` passed 23 of 23 checks.
+- The hand-off SDC read back in plain OpenSTA gave setup +51.5 ps and hold
+  +11.5 ps at SS, setup +160.3 ps and hold +12.2 ps at TT, and setup
+  +223.6 ps and hold +6.2 ps at FF in the functional mode, and shift setup
+  +870.2, +946.6 and +988.3 ps. Against the sign-off, setup at SS reads
+  4.5 ps higher and hold at SS 5.0 ps lower; the other figures agree to
+  within 2.8 ps. No endpoint is unconstrained in either mode at any
+  corner.
+- The timing views agree with flat timing to within 0.7 ps without the
+  drivers and 5.8 ps with them (at ``ring_out_valid``, SS), at SS, TT and
+  FF.
+- In both modes ``scripts/mode_clocks.tcl`` clocks all 9,841 registers, with
+  means of ``clk`` of 370.5, 279.2 and 228.3 ps at SS, TT and FF, equal to
+  the sign-off's to within 0.01 ps. The reference registers of the hand-off
+  SDC lie within 0.25 ps of the mean on ``clk`` and 2.2 ps on ``ring_clk``.
+- The worst port slacks from the sign-off and from ``scripts/port_slack.tcl``
+  agree; the tightest output is ``rel1_valid`` at +47.0 ps, and the other
+  ``clk`` interfaces keep at least +147.2 ps of setup at SS and +11.8 ps of
+  hold at FF.
+- The maximum delay from ``rst_n`` has a slack of 549.4, 698.8 and 781.1 ps
+  at SS, TT and FF in flat timing with the hand-off SDC, and that from
+  ``ring_rst_n`` 917.0, 972.0 and 1,000.4 ps.
+- From the trial route to the final route the hold slack of the endpoints
+  that the ECO stage's 464 added cells and one resized cell leave alone
+  changed by -4.01 ps at worst at FF among the 7,498 endpoints below 20 ps
+  (standard deviation 0.49 ps), and by -9.35 ps at worst over all 20,695 at
+  FF (functional mode). No untouched endpoint is below zero on the final
+  route; 31 at FF are below 8 ps.
