@@ -352,6 +352,13 @@ FF, against 55.6 ps) and the scan shift through all 16 chains (17 of 17).
    vias                            627,335            627,778
    =============================== ================== ==================
 
+``signoff run signoff/torne_ats_900.toml --release`` on the same database,
+in the same clone on commit dc747f5 (which holds this run's rows in
+``runs/signoff.csv`` and changes no stage input), gave SIGNOFF PASS with 30
+checks passed, record 21 of 21 among them. ``make measure-torne_ats_900``
+then wrote the speed grade's views and measured them (integration notes,
+section 12.8).
+
 Slack, drop and power figures that touch the SRAMs rest on their
 typical-only views and are estimates. ``make loop-routed`` on the final
 database gave the shaper loop 184.8 ps of setup slack at SS (record Shaper

@@ -59,7 +59,8 @@ flow stage reads.
   counter-test, the floorplan and scan target check with the drop-in items
   (29 of 29), the clock report against 5% of 1.111 ns and the scan shift
   through all 16 chains (17 of 17). `signoff run --release` on the same
-  database passed as well (see the record). The speed grade was first
+  database, with its rows in `runs/signoff.csv` (commit dc747f5), gave
+  SIGNOFF PASS with 30 checks passed (record 21 of 21). The speed grade was first
   signed off on commit 49ca5c9, before the slew pass of commit c7e8545.
 - `make signoff` builds and signs off all three configurations, the 800 MHz
   revisions first (about 3 h 10 min for them on this machine, and about 2 h
