@@ -250,6 +250,6 @@ when the content of one of its inputs changes.
 | `eco/` | the ECO revision's plan, RTL and bench patches, and its design description generator |
 | `scripts/` | floorplan and scan target check |
 | `tests/` | memory model tests, four-state check, loop forms, scan shift simulation |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits and, while an item is open, the pending list |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | run log and run records |
