@@ -70,7 +70,7 @@ $(HASHES)/pdn.sha: $(OPEN) flow/pdn.tcl $(BUILD)/2_floorplan.odb FORCE
 $(HASHES)/global.sha: $(OPEN) flow/global_place.tcl constraints/func.sdc $(BUILD)/3_pdn.odb FORCE
 	$(digest)
 
-$(HASHES)/scan.sha: $(OPEN) flow/scan_stitch.tcl constraints/func.sdc $(BUILD)/4_1_global.odb FORCE
+$(HASHES)/scan.sha: $(OPEN) flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc $(BUILD)/4_1_global.odb FORCE
 	$(digest)
 
 $(HASHES)/place.sha: $(OPEN) flow/place.tcl constraints/func.sdc $(BUILD)/4_2_scan.odb FORCE

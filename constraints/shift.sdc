@@ -28,10 +28,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Every flop shifts from its scan input. The value is set on the scan flops'
 # SE pins rather than on scan_en, because a constant test enable makes the
 # kit's ICG model drop its rising clock arc, and OpenSTA would then clock
-# none of the registers behind a clock gate.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
-if {[llength $scan_flops]} {
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# none of the registers behind a clock gate. Scan flops are the edge-triggered
+# registers with an SE pin. A synthesized netlist has none, but once a chain
+# is stitched to scan_in[0] a netlist without them cannot be timed in shift.
+set scan_enables [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
+set chain_start  [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+} elseif {[llength $chain_start]} {
+  error "Scan chains are stitched but no register has a scan enable pin"
 }
 # The tester drives the reset pins straight into both domains
 set_case_analysis 1 [get_ports scan_mode]

@@ -1,11 +1,15 @@
 # ==============================================================================
 # scan_stitch.tcl
-# Scan chains stitched by placed location
+# Spare cells, and scan chains stitched by placed location
 # ==============================================================================
 
 source flow/open.tcl
 read_db $build/4_1_global.odb
 read_constraints constraints/func.sdc
+
+# Spare cells come in before the chains, so that the spare flops are stitched
+# like any register.
+source flow/spares.tcl
 
 set block [ord::get_db_block]
 

@@ -603,6 +603,120 @@ judge scan/balance [expr {[tcl::mathfunc::max {*}$core_lengths] <= 1.1 * [tcl::m
   "core chains of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops, ring chain [lindex $lengths end]"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spares are named spare_CLUSTER_..., and a metal-only revision may use some.
+# Unused gates have every input on a tie net and no output net. A spare flop
+# shifts like any register, so the chain checks above cover it, and its clock
+# must come from the tree.
+set spare_revision [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : "unused"}]
+set spare_types {NAND2 NOR2 AND2 AND3 OR2 INV BUF AOI22 OAI22 AO22 XOR2|XNOR2 SDFH TIELO}
+
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# A clock pin reaches the clk port through buffers, inverters and clock gates
+proc from_clock_port {net} {
+  set clock [[[ord::get_db_block] findBTerm clk] getNet]
+  for {set hop 0} {$hop < 64} {incr hop} {
+    if {$net eq $clock} {
+      return 1
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|ICG)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return 0
+}
+
+set spare_area  0.0
+set spare_cells 0
+set spare_used  {}
+set spare_faults {}
+set clusters {}
+set regions {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_((grid|loop|select|param)[0-9]?_(?:\d+_\d+|b\d|g|[ab]))_} $name -> cluster region]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  incr spare_cells
+  set spare_area [expr {$spare_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  foreach type $spare_types {
+    if {[regexp "^($type)x" $master]} {
+      dict set clusters $cluster $type 1
+    }
+  }
+  dict set regions $cluster $region
+  if {[string match SDFH* $master]} {
+    if {![from_clock_port [[$inst findITerm CLK] getNet]]} {
+      lappend spare_faults "$name off the clock tree"
+    }
+    if {$spare_revision eq "unused" && ![tie_net [[$inst findITerm D] getNet]]} {
+      lappend spare_faults "$name D not tied"
+    }
+    continue
+  }
+  if {[regexp {^TIE} $master]} {
+    continue
+  }
+  set driven 0
+  set free 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driven 1
+    } elseif {[$iterm isInputSignal] && ![tie_net [$iterm getNet]]} {
+      incr free
+    }
+  }
+  if {$driven} {
+    lappend spare_used $name
+  } elseif {$free} {
+    lappend spare_faults "$name has $free inputs off a tie"
+  }
+}
+if {$spare_revision eq "unused" && [llength $spare_used]} {
+  lappend spare_faults "[llength $spare_used] spare gates drive a net: [lrange $spare_used 0 4]"
+}
+
+set incomplete {}
+set region_counts {}
+dict for {cluster types} $clusters {
+  dict incr region_counts [dict get $regions $cluster]
+  foreach type $spare_types {
+    if {![dict exists $types $type]} {
+      lappend incomplete "$cluster lacks $type"
+    }
+  }
+}
+set logic_cells [expr {[llength [$block getInsts]] - $spare_cells}]
+set spare_share [expr {double($spare_cells) / $logic_cells}]
+judge spares/clusters [expr {![llength $incomplete] && [dict size $clusters] > 0}] \
+  "[dict size $clusters] clusters by region: $region_counts; [llength $incomplete] incomplete [lrange $incomplete 0 4]"
+judge spares/size [expr {$spare_share >= 0.015 && $spare_share <= 0.025}] \
+  [format "%d spare cells, %.2f%% of the other %d cells" $spare_cells [expr {100 * $spare_share}] $logic_cells]
+judge spares/connections [expr {![llength $spare_faults]}] \
+  "$spare_revision revision, [llength $spare_used] gates used, [llength $spare_faults] faults [lrange $spare_faults 0 4]"
+
+set core_area [expr {$core_width * $core_height}]
+puts [format "Utilization %.1f%% of the core with spares, %.1f%% without" \
+  [expr {100 * $used / $core_area}] [expr {100 * ($used - $spare_area) / $core_area}]]
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
