@@ -131,3 +131,4 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/handoff.mk
 include mk/measure.mk
+include mk/metal.mk

@@ -114,6 +114,27 @@ Each of the 1,024 shapers has one 64-bit parameter word.
    [63]      enable            0 drops every descriptor of the shaper
    ========= ================= ==================================================
 
+A ``max_residence`` of 0 selects a residence limit that depends on the
+revision, as listed below. A value of 1 to 8,191 selects that value times
+8,192 ns in every revision.
+
+.. table:: Residence limit of a max_residence of 0
+
+   ======================================================== ===================
+   Revision                                                 Limit
+   ======================================================== ===================
+   ``torne_ats``, ``torne_ats_900`` and ``torne_ats-eco``   0
+   ``torne_ats-metal`` and ``torne_ats_900-metal``          2^29 ns
+                                                            (536,870,912 ns)
+   ======================================================== ===================
+
+With a limit of 0 a frame passes the residence check only if its eligibility
+time is at or before its arrival time. The metal-only revisions
+``torne_ats-metal`` and ``torne_ats_900-metal`` differ from the base revision
+and its speed grade in this rule and in the bound of section 3.2 on the
+advance of ``time_now`` during a scrub sweep. Every other rule of this
+document holds for them unchanged, and they have no class-7 override.
+
 3 Descriptor processing
 =======================
 
@@ -144,7 +165,8 @@ asynchronous traffic shaping:
 3. The scheduler eligibility time is *B* + *L*, the bucket-full time is
    *B* + *F*, and the eligibility time is *ET* = max(*A*, *G*, *B* + *L*).
 4. If *ET* is after *A* + *P.max_residence* x 8192, the frame is dropped and no
-   state changes.
+   state changes. In the metal-only revisions a *P.max_residence* of 0 gives
+   *A* + 2^29 in place of *A* (section 2.3).
 5. Otherwise *G* becomes *ET*, and *B* becomes *B* + *L* if *ET* is before
    *B* + *F*, or *B* + *L* + (*ET* - *B* - *F*) otherwise.
 6. The frame goes to queue *q* = *P.queue* of its egress port. If
@@ -154,10 +176,13 @@ asynchronous traffic shaping:
 These results equal the standard's exactly under three conditions: *L* and
 *F* are below 2^30 ns, every arrival time lags ``time_now`` by less than
 2^30 ns - *F*, and ``time_now`` advances by less than 2^29 ns during one scrub
-sweep. After a core reset every bucket-empty and group eligibility time reads
-``time_now`` - 2^30 (full bucket, idle group). A background scrub clamps every
-stored time that is older than ``time_now`` - 2^30 to that value, so every
-stored time stays within 2^31 ns of ``time_now`` and compares correctly. Under
+sweep. In the metal-only revisions the last bound is 2^28 ns, because a group
+eligibility time can lie up to 2^29 ns ahead of ``time_now`` there
+(Torne-ATS specification, section 9.7). After a core reset every bucket-empty
+and group eligibility time reads ``time_now`` - 2^30 (full bucket, idle
+group). A background scrub clamps every stored time that is older than
+``time_now`` - 2^30 to that value, so every stored time stays within 2^31 ns
+of ``time_now`` and compares correctly. Under
 the conditions above a clamped time still reads as a full bucket or an idle
 group, so the scrub is not visible at the ports. It takes one issue slot per
 shaper and group, an idle slot where there is one, or one slot in 65,536

@@ -266,7 +266,8 @@ passes updates the state::
 A frame that fails the check is dropped and changes no state. The rate is a
 14.10 fixed-point number, and *L* and *F* are truncated to whole nanoseconds
 (Torne-ATS interface specification, section 3.2). *M* is the parameter field in
-units of 8,192 ns.
+units of 8,192 ns. In the metal-only revisions a field of 0 selects 2^29 ns
+instead (section 9.6).
 
 The field widths bound the durations. The reciprocal rate is below 2^14 ns per
 byte, so the lowest rate is 488 kb/s. The length is below 2^14 bytes and the
@@ -390,6 +391,9 @@ The clamp value reads as an idle group and as a full bucket, so a clamped
 shaper behaves as one that has been idle for longer. The bucket reads as full
 while *F* plus the arrival's lag behind ``time_now`` stays below 2^30 ns, which
 the maximum *F* allows for any lag below 16 us.
+
+The metal-only revisions allow a limit of 2^29 ns, and section 9.7 repeats this
+derivation for them.
 
 4.4 Forwarding of the scrub
 ---------------------------
@@ -823,7 +827,8 @@ base revision ships without it, and both revisions are delivered. The ECO adds
 some tens of gates on each selector's tightest path. The floorplan, macros,
 clock tree and scan chains stay frozen. Up to 200 cells may be added or resized
 and up to 500 moved. The ECO is a script on the routed base and is proved
-equivalent to the changed RTL.
+equivalent to the changed RTL. The metal-only revisions of sections 9.6 to 9.8
+make a smaller change of their own after the base layers are fixed.
 
 .. Sections 9.1 to 9.5 describe the ECO revision torne_ats-eco only.
 
@@ -967,6 +972,191 @@ final extracted parasitics, is listed below.
    tightest ending at the scrub address of
    ring 3, not changed
    ============================================== ================
+
+.. Sections 9.6 to 9.8 describe the metal-only revisions torne_ats-metal
+   and torne_ats_900-metal only.
+
+9.6 Residence limit of zero
+---------------------------
+
+The metal-only revisions ``torne_ats-metal`` (800 MHz) and
+``torne_ats_900-metal`` (900 MHz speed grade) change one rule of the shaper
+update. A ``max_residence`` of 0 selects a residence limit of 2^29 ns
+(536,870,912 ns, about 537 ms) instead of 0. Every other rule and every cycle
+are those of the base revision, and neither revision has the class-7
+override of sections 9.1 to 9.5. The base revision ``torne_ats``, its speed
+grade ``torne_ats_900`` and the ECO revision ``torne_ats-eco`` keep a limit of
+0 for a field of 0, so there a frame with that field passes only if it is
+eligible on arrival. The limit *M* selected by the field is listed below.
+
+.. table:: Residence limit by revision
+
+   ================= ================================ =======================
+   ``max_residence`` ``torne_ats``, ``torne_ats_900`` ``torne_ats-metal`` and
+                     and ``torne_ats-eco``            ``torne_ats_900-metal``
+   ================= ================================ =======================
+   0                 0                                2^29 ns
+   1 to 8,191        field x 8,192 ns                 field x 8,192 ns
+   ================= ================================ =======================
+
+A field of 0 therefore gives a stream a limit about eight times the longest
+that the field can express, but the check itself stays. It is the residence
+check that holds the bucket-empty and group times near the arrival time, and
+without it an overloaded slow shaper breaks the time window (section 9.8).
+
+The change lies in the parameter stage. ``ats_param`` registers the sum
+``A + M`` in cycle 3 (``product_limit``), and a zero detect of the 13-bit field
+sets bit 29 of its addend. That bit is free, because the field's own span ends
+at bit 25. The sum reaches the loop as ``residence_limit`` and, less *L*, as
+``bucket_limit`` in cycle 4 (section 4.2), so the loop, its forwarding and the
+pipeline are those of the base revision, and no flop is added. The RTL change
+is a patch of the base RTL (``eco/metal/rtl.patch``) that the build applies to
+a copy, and each revision's netlist is proved equivalent to that copy's
+synthesis.
+
+Synthesis of the patched copy by the flow's script gives 53,112 cells, against
+52,719 for the base revision, both with the 17 macros. The zero detect and the
+carries of bits 26 to 31 are estimated at a few tens of cells. The rest is a
+different mapping by ABC, mostly of the parameter unit (8,414 logic cells in
+the base, 8,796 patched). In the layout the change is made from spare cells.
+
+9.7 Time window with a limit of 2^29 ns
+---------------------------------------
+
+The derivation of section 4.3 is repeated here for *M* up to 2^29 ns, under
+the same conditions. *L* is below 2^28 ns and *F* below 2^30 ns (section 4.1),
+the arrival time lags ``time_now`` by less than 16 us (below 2^14 ns), and a
+scrub sweep takes at most 2^26 cycles, so ``time_now`` advances by less than
+2^27 ns during one sweep (*S* below). The clamp value is ``time_now - 2^30``
+of two cycles earlier. As in section 4.3, each shaper is taken to keep its
+scheduler group.
+
+A passing frame writes ``G' = ET``, between *A* and ``A + M``. Each of the
+three candidates of the bucket update (section 4.2) exceeds its counterpart in
+``ET = max(A, G, B + L)`` by at most ``max(0, D)``, so ``B' <= G' + max(0, D)``,
+and ``B'`` is at least ``A + D``, which is more than ``A - F``. Updates by other
+shapers of the group only raise *G*, and a scrub raises only the time that it
+clamps. A bucket time therefore stays less than 2^28 ns ahead of its group's
+time. The stored times lie within the bounds below at every cycle.
+
+.. table:: Stored times against ``time_now`` in the metal-only revisions
+
+   ====== ================================ ================================
+   Time   Earliest                         Latest
+   ====== ================================ ================================
+   *A*    ``time_now`` - 2^14              ``time_now``
+   *G*    ``time_now`` - 2^30 - *S*        ``time_now`` + 2^29
+   *B*    ``time_now`` - 2^30 - *S*        ``time_now`` + 2^29 + 2^28
+   ====== ================================ ================================
+
+The latest times follow from the limit, since *A* is never after
+``time_now``. The earliest follow from the scrub, which clamps a time that has
+fallen more than 2^30 ns behind, while a passing frame writes times less than
+2^30 ns behind ``time_now``, because *F* plus the arrival's lag stays below
+2^30 ns. Every comparison of the loop reads the sign of one of the differences
+below, and each stays below 2^31 ns in magnitude with *S* at its bound. The
+figures leave out the 2.5 ns lag of the clamp value.
+
+.. table:: Loop comparisons with a limit of 2^29 ns
+
+   ========================= =========================== ================== ===========
+   Difference                Signal in                   Largest magnitude  Margin to
+                             ``ats_shaper_loop``         (ns)               2^31 (ns)
+   ========================= =========================== ================== ===========
+   ``B + L - A``             ``scheduler_minus_arrival`` 2^30 + 2^27        2^30 - 2^27
+   ``B + L - G``             ``scheduler_minus_group``   2^30 + 2^29 + 2^27 2^29 - 2^27
+   ``G - A``                 ``group_minus_arrival``     2^30 + 2^27        2^30 - 2^27
+   ``B + max(L, F) - A``     ``candidate_minus_arrival`` 2^30 + 2^29 + 2^14 2^29 - 2^14
+   ``B + max(L, F) - G``     ``candidate_minus_group``   2^30 + 2^29 + 2^27 2^29 - 2^27
+   ``A + M - G``             ``group_headroom``          2^30 + 2^29 + 2^27 2^29 - 2^27
+   ``A + M - L - B``         ``bucket_headroom``         2^30 + 2^29 + 2^27 2^29 - 2^27
+   ``B - (time_now - 2^30)`` ``bucket_age``              2^30 + 2^29 + 2^28 2^28
+   ``G - (time_now - 2^30)`` ``group_age``               2^30 + 2^29        2^29
+   ========================= =========================== ================== ===========
+
+The bucket age binds. A bucket time up to 2^29 + 2^28 ns ahead must still read
+as newer than the clamp value, 2^30 ns behind. A limit of 2^30 ns would carry
+the bucket age to 2^31 + 2^28 ns, and the group half of the check to 2^31 ns
+for a group at the clamp value, both outside the window. 2^29 ns is therefore
+the largest power of two that the window allows, and it leaves 2^28 ns (268
+ms) of margin.
+
+Four differences set a time up to 2^29 ns ahead against one that may have aged
+since its last scrub (``scheduler_minus_group``, ``candidate_minus_group``,
+``group_headroom`` and ``bucket_headroom``). They stay inside the window only
+while *S* plus the clamp value's lag is below 2^29 ns. In operation *S* is
+below 2^27 ns. For verification the Torne-ATS interface specification,
+section 3.2, bounds the advance of ``time_now`` during one sweep by 2^28 ns in
+the metal-only revisions.
+
+A random comparison of the rewritten update with the standard's, on two
+million states at and inside these bounds with *M* of 8,192 ns, 8,191 x 8,192
+ns and 2^29 ns, found no difference in the check, *ET*, ``B'`` or the scrub's
+age test. One million states under the wider bounds that the Torne-ATS
+interface specification, section 3.2, sets for verification (a lag below
+2^30 ns - *F* and a sweep below 2^28 ns) found none either. The same comparison
+with a limit of 2^30 ns, or with a sweep of just under 2^29 ns, found
+differences. It is not kept in the repository.
+
+The release side sees the longer limit only through the eligibility times in
+the heads and rings, which now lie up to 2^29 + 1 ns ahead of ``time_now``
+instead of 2^26 ns. Such a head reads as not eligible, and a ring entry that
+far ahead lies at most 2^30 + 2^29 + 1 ns after the ring scrub's clamp value,
+so it is never read as old. The order of two heads counts only when both are
+eligible, and then both lie behind ``time_west`` as in the base revision. The
+bounds of sections 6.2 and 6.4 therefore hold unchanged.
+
+A shaper that is moved to another scheduler group is outside this derivation,
+as it is outside that of section 4.3. Its bucket time is then bounded only by
+the table above and not by its new group's time, so the comparisons with that
+group's time are not covered.
+
+9.8 Overloaded slow shaper
+--------------------------
+
+The limit of a field of 0 cannot be removed altogether. Take a shaper at 1 Mb/s
+(reciprocal rate 8,000 ns per byte), a burst of 1,522 bytes and
+``max_residence`` 0, fed 1,522-byte frames every 1,230 ns. Then
+*L* = *F* = 12,176,000 ns and *D* = 0. The first frame empties the bucket, and
+every later frame that passes advances *B* and *G* by *L* while the arrival
+advances by 1,230 ns. The *k*-th frame to pass has an eligibility time
+``(k - 1) x 12,174,770`` ns after its arrival, and it writes a bucket time
+about as far ahead of ``time_now``.
+
+The outcome with the check forced to pass and with the limit of 2^29 ns is
+listed below.
+
+.. table:: Shaper at 1 Mb/s fed 1,522-byte frames every 1,230 ns
+
+   ============================= ============================ ==============================
+   Quantity                      Check forced to pass         Limit 2^29 ns
+   ============================= ============================ ==============================
+   frames that pass              every frame                  frames 1 to 45, then one
+                                                              every 12.176 ms
+   first frame dropped           none                         frame 46, with ``ET - A`` of
+                                                              547,864,650 ns
+   lead of *B* over ``time_now`` grows by 12,174,770 ns a     535,689,880 ns after frame 45,
+                                 frame                        never more than 2^29 ns
+   bucket time read as stale     from frame 90, 1,083,554,530 never (``bucket_age`` at most
+                                 ns ahead                     2^30 + 2^29 ns)
+   wrong term of the maximum     from frame 178, if the scrub never
+                                 has not yet clamped *B*
+   long-term rate                far above 1 Mb/s once the    1 Mb/s
+                                 scrub refills the bucket
+   ============================= ============================ ==============================
+
+Without a limit the 90th frame writes a bucket time more than 2^30 ns ahead
+of ``time_now``. The scrub then reads it as older than ``time_now - 2^30``,
+clamps it and so refills the bucket, and the stream is released far above its
+rate. From frame 178 on, if the scrub has not clamped *B* first,
+``B + L - A`` also passes 2^31 ns and the maximum picks *G* in place of
+``B + L``. With the limit, frame 46 fails the bucket half of the
+check (``B + L - A`` of 547,864,650 ns against 536,870,912 ns) and is dropped at
+the limit without changing any state. From then on a frame passes only when
+the arrival has caught up to within 2^29 ns of ``B + L``, once every *L*, so
+the stream keeps its rate of 1 Mb/s and the rest of its frames are dropped. In
+the base revision the same shaper passes only frames that are eligible on
+arrival.
 
 10 Floorplan
 ============
