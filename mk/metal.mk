@@ -8,7 +8,7 @@ METAL_900_BUILD  := build/metal_900
 METAL_SOURCE     := $(METAL_BUILD)/source
 METAL_RTL         = $(filter-out $(METAL_SOURCE)/rtl/models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_BUILD)/design.json"))["files"]))'))
 
-.PHONY: metal-source metal-900-source metal-function-checks metal-synth metal-900-synth
+.PHONY: metal-source metal-900-source metal-function-checks metal-900-function-checks metal-synth metal-900-synth
 
 metal-source:     $(METAL_BUILD)/design.json
 metal-900-source: $(METAL_900_BUILD)/design.json
@@ -40,6 +40,12 @@ $(METAL_900_BUILD)/design.json: $(METAL_BUILD)/design.json scripts/grade_design.
 metal-function-checks: metal-source
 	$(SIGNOFF) run signoff/torne_ats_metal.toml --only lock,design,bench -j 4 \
 	  --out build/signoff/metal_function
+
+# The speed grade's metal revision runs the same patched bench, so only its
+# lock and design description are checked here.
+metal-900-function-checks: metal-900-source
+	$(SIGNOFF) run signoff/torne_ats_900_metal.toml --only lock,design -j 4 \
+	  --out build/signoff/metal_900_function
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched copy
