@@ -71,6 +71,14 @@ runs that decided something are listed after the table.
    800 1.1 run 2 ECO rev.    d0ba069  final          +133.9    0         +5.1      0                 0      8,741
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
+The RTL is frozen from commit 36f6284 on, with the changes of the second
+plan review (the release turn rule and the queue number in the shaper word).
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline was fixed at the freeze for 56% utilization with the cells, taps
+and macros of the placed design with scan, as ``scripts/check_floorplan.tcl``
+measures it (56.3% at commit 8670efd, whose synthesized netlist is that of
+the frozen RTL).
+
 Records:
 
 - Trial synthesis and queues per port (``trial_synthesis.rst``)

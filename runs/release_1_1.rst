@@ -18,6 +18,13 @@ of its drop-in check), then the speed grade from its RTL to GDS, runs
 ``signoff run`` with ``--record``, and runs the project's own checks on the
 final database.
 
+Release 1.1 is commit d0ba069. Its flow, constraints and RTL are those of
+commit ba8e190, on which the last release runs of all three configurations
+started, and d0ba069 only removes the pending row of the slew miss (section
+"The 800 MHz revisions"). Later commits change documentation, records and
+the measurement targets (``make measure-<revision>``), which no flow stage
+reads.
+
 First release run
 =================
 
@@ -131,6 +138,22 @@ unconstrained endpoint at SS or FF in either mode.
 
 The 800 MHz revisions
 =====================
+
+The inputs of both revisions changed after release 1.0, so both were built
+again. The changes are listed below.
+
+- The core period is taken from ``CORE_PERIOD``.
+- The shift constraints hold the scan flops' SE pins at 1 instead of
+  ``scan_en`` and time the reset pins as tester inputs in the 0.5 ns window
+  of the other tester inputs (record 900 MHz speed grade: plan from the
+  release 1.0 database).
+- The ECO stage repairs slew and load on the trial route's wires with 10%
+  margins before its timing repair, and repeats the hold repair once when a
+  scene is still short of its 8 ps margin (record Hold drift from the trial
+  route to the final route). The slew pass of commit c7e8545 below was
+  added during this release.
+- The class-7 stage checks hold at SS and FF in both modes on its own
+  extraction, repairs a miss and fails below zero.
 
 First release run, commit 49ca5c9
 ---------------------------------
@@ -293,6 +316,10 @@ in release 1.0.
 The speed grade on the release commit
 =====================================
 
+The speed grade was first signed off on commit 49ca5c9 (section Second
+release run), before the slew pass of commit c7e8545 changed the ECO stage
+of every configuration.
+
 A fresh clone of commit ba8e190 with an empty build folder of its own ran
 ``make grt-900`` beside the run of the 800 MHz revisions, from 17:59 UTC:
 the base revision up to its power grid stage (2.1 min) and the speed grade
@@ -364,6 +391,22 @@ typical-only views and are estimates. ``make loop-routed`` on the final
 database gave the shaper loop 184.8 ps of setup slack at SS (record Shaper
 loop restructuring).
 
+Repeatability
+=============
+
+Stages up to the clock tree repeat byte for byte from run to run, and the
+global route repeats its reported slack. The detailed routes do not always
+repeat. The base revision's trial route left 2,434 markers in the second
+run of the 800 MHz revisions, against 2,312 in release 1.0, and a few ps of
+hold after the route are run-to-run spread.
+
+Continuous integration
+======================
+
+CI (``.ci/run``, which runs ``make ci``) passed on commit 44388f8 in 823 s
+(13 min 43 s) on this machine, with an empty ``HOME``. The commits after it
+in this release change documentation, records and ``runs/signoff.csv``
+only.
 
 What was not checked
 ====================
