@@ -12,10 +12,16 @@ report_scenes tree
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Repair at zero slack left the core reset fan-out to the release valid
+# outputs with the INVx1 that synthesis gave it, because in the base
+# revision every functional path reaches this stage with over 100 ps. The
+# margin takes the paths below 150 ps into the repair.
+set setup_margin 150
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
 # Hold is repaired with a margin on top of the 10 ps uncertainty, because
 # extracted wires after routing shorten some fast paths.
 set hold_margin 5
-repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement

@@ -70,6 +70,7 @@ runs that decided something are listed after the table.
    800 1.1 run 2 class-7     ba8e190  ECO route      +133.9    0         +4.4      0                 0      -
    800 1.1 run 2 ECO rev.    d0ba069  final          +133.9    0         +5.1      0                 0      8,741
    metal route trial         3542619+ metal route    -         -         -         0                 0      -
+   tree margin trial         dccd5ee+ clock tree     +153.6    0         +2.2      -                 -      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 The RTL is frozen from commit 36f6284 on, with the changes of the second
@@ -99,3 +100,4 @@ Records:
 - 900 MHz speed grade: plan from the release 1.0 database (``speed_grade_plan.rst``)
 - Release 1.1: the 900 MHz speed grade from an empty build folder (``release_1_1.rst``)
 - Metal-only route of changed nets on the release 1.1 base (``metal_route_trial.rst``)
+- Setup margin of the tree stage's repair (``reset_fanout_sizing.rst``)
