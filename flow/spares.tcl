@@ -36,6 +36,26 @@ set spare_gates {
   XOR2x1_ASAP7_75t_L   1
   XNOR2x1_ASAP7_75t_L  1
 }
+
+# A selector's decision logic is wide OR terms and AO22 selects. Built from
+# spares, the class-7 change takes 19 OR2, 11 INV, 6 AO22, 3 NOR2 and one
+# AND3 on each selector, so the two clusters of a selector's region hold
+# that between them.
+set selector_gates {
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   3
+  AND2x2_ASAP7_75t_L   2
+  AND3x1_ASAP7_75t_L   2
+  OR2x2_ASAP7_75t_L    10
+  INVx2_ASAP7_75t_L    6
+  BUFx2_ASAP7_75t_L    1
+  BUFx4_ASAP7_75t_L    2
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   4
+  XOR2x1_ASAP7_75t_L   1
+  XNOR2x1_ASAP7_75t_L  1
+}
 set spare_flop     SDFHx1_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
 set tie_hi_master  TIEHIx1_ASAP7_75t_L
@@ -255,7 +275,8 @@ foreach cluster $clusters {
   set cells {}
   set inputs {}
 
-  foreach {name count} $spare_gates {
+  set gates [expr {[string match select* $key] ? $selector_gates : $spare_gates}]
+  foreach {name count} $gates {
     set type [string tolower [lindex [split $name _] 0]]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block [master $name] ${prefix}_${type}_$index]

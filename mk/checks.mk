@@ -6,7 +6,8 @@
 SIGNOFF      ?= signoff
 CHECK_BUILD  := build/checks
 ASAP7_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-DESIGN_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_DESIGN ?= design.json
+DESIGN_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))')
 
 .PHONY: ci function-checks model-tests xcheck xcheck-selftest early placement-picture signoff
 
@@ -81,13 +82,13 @@ placement-picture: place
 # project's own scripts on each final database. It takes hours. The project's
 # own checks run whatever the verdict, and the target then fails if the
 # command failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-eco signoff-metal
 
 # The speed grade follows the 800 MHz revisions, so that no two detailed
 # routes share the machine's memory.
 signoff:
-	$(MAKE) signoff-base signoff-eco
-	$(MAKE) signoff-900
+	$(MAKE) signoff-base signoff-eco signoff-metal
+	$(MAKE) signoff-900 signoff-900-metal
 
 signoff-base: final views
 	$(SIGNOFF) run signoff/torne_ats.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats; \
@@ -103,4 +104,15 @@ signoff-eco: eco-tc7
 	verdict=$$?; \
 	CHECK_DB=$(ECO_FLOW)/6_final.odb $(MAKE) check-floorplan && \
 	$(MAKE) scan-check DB=$(ECO_FLOW)/6_final.odb SCAN_BUILD=build/scan_eco && \
+	exit $$verdict
+
+# The metal-only revision uses spares, so its floorplan check allows used
+# ones, and its four-state check runs on the patched RTL.
+signoff-metal: eco-metal
+	$(SIGNOFF) run signoff/torne_ats_metal.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats-metal; \
+	verdict=$$?; \
+	$(MAKE) xcheck xcheck-selftest XCHECK_DESIGN=$(METAL_BUILD)/design.json CHECK_BUILD=build/checks_metal && \
+	CHECK_SPARES=used CHECK_DB=$(METAL_BUILD)/flow/6_final.odb $(MAKE) check-floorplan && \
+	$(MAKE) clock-report CLOCK_DATABASE=$(METAL_BUILD)/flow/6_final.odb && \
+	$(MAKE) scan-check DB=$(METAL_BUILD)/flow/6_final.odb SCAN_BUILD=build/scan_metal && \
 	exit $$verdict

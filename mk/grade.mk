@@ -8,7 +8,7 @@ GRADE_PERIOD := 1111
 GRADE_MAKE    = CHECK_BASE_DB=build/flow/3_pdn.odb $(MAKE) BUILD=$(GRADE_BUILD) \
                 CORE_PERIOD=$(GRADE_PERIOD) FLOW_OUTLINE=build/flow/2_floorplan.odb
 
-.PHONY: grade-design place-900 grt-900 final-900 signoff-900 grade-function-checks early-900
+.PHONY: grade-design place-900 grt-900 final-900 signoff-900 signoff-900-metal grade-function-checks early-900
 
 # ------------------------------------------------------------------------------
 # Design description
@@ -58,4 +58,13 @@ signoff-900: final-900
 	CHECK_DB=$(GRADE_BUILD)/6_final.odb $(GRADE_MAKE) check-floorplan && \
 	$(GRADE_MAKE) clock-report CLOCK_DATABASE=$(GRADE_BUILD)/6_final.odb && \
 	$(GRADE_MAKE) scan-check DB=$(GRADE_BUILD)/6_final.odb SCAN_BUILD=build/scan_900 && \
+	exit $$verdict
+
+signoff-900-metal: eco-metal-900
+	$(SIGNOFF) run signoff/torne_ats_900_metal.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats_900-metal; \
+	verdict=$$?; \
+	$(MAKE) xcheck xcheck-selftest XCHECK_DESIGN=$(METAL_BUILD)/design.json CHECK_BUILD=build/checks_metal && \
+	CHECK_SPARES=used CHECK_DB=$(METAL_900_BUILD)/flow/6_final.odb $(GRADE_MAKE) check-floorplan && \
+	$(GRADE_MAKE) clock-report CLOCK_DATABASE=$(METAL_900_BUILD)/flow/6_final.odb && \
+	$(GRADE_MAKE) scan-check DB=$(METAL_900_BUILD)/flow/6_final.odb SCAN_BUILD=build/scan_900_metal && \
 	exit $$verdict
