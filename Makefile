@@ -132,3 +132,4 @@ include mk/grade.mk
 include mk/handoff.mk
 include mk/measure.mk
 include mk/metal.mk
+include mk/metal_eco.mk
