@@ -115,4 +115,5 @@ signoff-metal: eco-metal
 	CHECK_SPARES=used CHECK_DB=$(METAL_BUILD)/flow/6_final.odb $(MAKE) check-floorplan && \
 	$(MAKE) clock-report CLOCK_DATABASE=$(METAL_BUILD)/flow/6_final.odb && \
 	$(MAKE) scan-check DB=$(METAL_BUILD)/flow/6_final.odb SCAN_BUILD=build/scan_metal && \
+	$(MAKE) masks-metal && \
 	exit $$verdict

@@ -67,4 +67,5 @@ signoff-900-metal: eco-metal-900
 	CHECK_SPARES=used CHECK_DB=$(METAL_900_BUILD)/flow/6_final.odb $(GRADE_MAKE) check-floorplan && \
 	$(GRADE_MAKE) clock-report CLOCK_DATABASE=$(METAL_900_BUILD)/flow/6_final.odb && \
 	$(GRADE_MAKE) scan-check DB=$(METAL_900_BUILD)/flow/6_final.odb SCAN_BUILD=build/scan_900_metal && \
+	$(MAKE) masks-metal-900 && \
 	exit $$verdict

@@ -3,10 +3,14 @@
 # Metal-only change on each grade's routed base
 # ==============================================================================
 
-.PHONY: eco-metal eco-metal-900
+.PHONY: eco-metal eco-metal-900 masks-metal masks-metal-900
 
 eco-metal:     build/metal/flow/6_final.odb build/metal/flow/6_final.gds
 eco-metal-900: build/metal_900/flow/6_final.odb build/metal_900/flow/6_final.gds
+
+# Masks that differ from the grade's GDS, for the integration notes
+masks-metal:     build/metal/flow/reports/mask_diff.txt
+masks-metal-900: build/metal_900/flow/reports/mask_diff.txt
 
 METAL_ECO_SCRIPTS := $(OPEN) $(SCENES) flow/eco_metal.tcl flow/eco_metal.py flow/eco_cone.py \
                      flow/metal_route.tcl flow/metal_splice.py flow/eco_metal_final.tcl \
@@ -47,6 +51,13 @@ $(1)/6_final.gds: $(1)/hashes/metal_gds.sha
 	  -rd in_files="$$(LAYOUT_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(1)/klayout.lyt -rd out_file=$$@ \
 	  -r $$(FLOW_HOME)/util/def2stream.py)
+
+$(1)/reports/mask_diff.txt: scripts/mask_diff.py $(2)/6_final.gds $(1)/6_final.gds
+	@mkdir -p $$(@D)
+	$$(KLAYOUT) -b -r scripts/mask_diff.py -rd base=$(2)/6_final.gds -rd revision=$(1)/6_final.gds \
+	  -rd threads=8 > $$@.part
+	mv $$@.part $$@
+	tail -n 2 $$@
 endef
 
 $(eval $(call metal_eco,build/metal/flow,build/flow,1250))
