@@ -39,7 +39,7 @@ WORD_LEVELS = 4
 RESET_LEVELS = 4
 
 # Spare inputs sit on these nets, and new nets take this prefix.
-TIE_NET = re.compile(r"spare_\w+_tielo_\d+$")
+TIE_NET = re.compile(r"spare_\w+_low_\d+$")
 NET_PREFIX = "metal_residence"
 
 

@@ -100,7 +100,7 @@ foreach edit $edits {
 
 # Tie nets keep dont_touch, and every spare input left on them stays tied.
 foreach name [dict keys $touched] {
-  if {[regexp {^spare_.*_tielo_\d+$} $name]} {
+  if {[regexp {^spare_.*_low_\d+$} $name]} {
     [dict get $touched $name] setDoNotTouch 1
   }
 }

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^spare_.*_tielo_\d+$} [$net getName]]} {
+  if {[regexp {^spare_.*_low_\d+$} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

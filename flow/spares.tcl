@@ -297,11 +297,12 @@ foreach cluster $clusters {
   lappend inputs [$flop findITerm D]
   lappend cells $flop
 
-  # Low ties for every gate input and the flop's D
+  # Low ties for every gate input and the flop's D. A net never takes the
+  # name of a cell, because a written netlist would then declare it twice.
   set tie_count [expr {([llength $inputs] + $tie_loads - 1) / $tie_loads}]
   for {set tie 0} {$tie < $tie_count} {incr tie} {
     set inst [odb::dbInst_create $block [master $tie_low_master] ${prefix}_tielo_$tie]
-    set net  [odb::dbNet_create $block ${prefix}_tielo_$tie]
+    set net  [odb::dbNet_create $block ${prefix}_low_$tie]
     [$inst findITerm L] connect $net
     foreach iterm [lrange $inputs [expr {$tie * $tie_loads}] [expr {($tie + 1) * $tie_loads - 1}]] {
       $iterm connect $net
