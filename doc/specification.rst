@@ -1265,6 +1265,111 @@ after routing, is 12 points under it.
    3     47.3% of 1,062 um2        54.1% of 1,058 um2
    ===== ========================= =========================
 
+10.5 Spare cells
+----------------
+
+From release 1.2 on, the base layout carries spare cells, so that a
+functional change after the base layers are fixed can be made in metal
+alone. The speed grade runs the same flow and takes the same population.
+The spares are part of the function in that sense only: no spare gate
+drives a net in the base revision. ``flow/spares.tcl`` inserts them after
+global placement and before the chains are stitched, and finds every place
+by query on the placed block.
+
+The clusters are listed below. Each grid row lies in the band of logic
+between the north and south macro rows, and a place that falls on a macro
+moves to the nearest free place at least 7.5 um from every macro edge.
+
+.. table:: Spare clusters
+
+   ========= ===== ==========================================================
+   Clusters  Count Place
+   ========= ===== ==========================================================
+   grid      20    5 columns over the core width by 4 rows over the band
+                   between the macro rows
+   loop      5     in front of the pin edge of each bucket memory and of the
+                   group memory, level with the middle of the edge, just past
+                   the hold buffer strip (shaper loop)
+   select    8     two in each release selector's region, at the first and
+                   third quartile of its selector cells' columns, on their
+                   median row
+   param     2     among the registers of the parameter stage's residence and
+                   bucket limit sums, at the first and third quartile of
+                   their columns
+   ========= ===== ==========================================================
+
+Each cluster holds the gates below, one SDFHx1, and its own tie cells. A
+selector's decision logic is made of wide OR terms and AO22 selects, so the
+selector clusters trade some NAND, AOI and OAI gates for OR2, INV and AO22.
+The kit has no multiplexer, so AO22 with an inverter stands for one. Every
+gate is LVT, because a metal-only change cannot alter a cell's threshold.
+
+.. table:: Spare gates per cluster
+
+   ======= ================================== ==================
+   Type    Grid, loop and param clusters      Selector clusters
+   ======= ================================== ==================
+   NAND2   3 x1, 1 x2                         2 x1
+   NOR2    3 x1, 1 x2                         3 x1
+   AND2    2 x2                               2 x2
+   AND3    2 x1                               2 x1
+   OR2     2 x2                               10 x2
+   INV     2 x2, 1 x4                         6 x2
+   BUF     1 x2, 2 x4                         1 x2, 2 x4
+   AOI22   2 x1                               1 x1
+   OAI22   2 x1                               1 x1
+   AO22    2 x1, 1 x2                         4 x1
+   XOR2    1 x1                               1 x1
+   XNOR2   1 x1                               1 x1
+   Gates   29                                 36
+   ======= ================================== ==================
+
+Every gate input and the flop's D input are tied low, by TIELOx1 cells
+driving at most 24 inputs each. One TIEHIx1 per cluster drives nothing
+until a change needs a constant one. No spare gate output has a net. The
+gates and the tie cells are set dont_touch, so that no repair buffers,
+resizes or removes them, and their supply pins are connected before. The
+spare flop stays free, because a flop under dont_touch stops the tree
+builder. Its clock is on ``clk`` and its scan enable on ``scan_en`` from
+insertion, so the clock tree and the chains take it like any register,
+and a change that uses it leaves both as they are.
+
+The floorplan and scan check counts the spares by cluster and type, fails
+on a cluster without one of the types or a flop, on a spare gate that
+drives a net or has an input off a tie in the base revision, and on a spare
+flop whose clock does not come from the tree. The chain checks cover the
+spare flops. It also reports the utilization with and without the spares.
+
+The population is sized from two changes, each built from spare types alone
+and mapped by ``scripts/spare_sizing.tcl`` onto the nearest free spares of
+the placed base (``4_place.odb`` of commit 4b6c1c9, whose placement later
+commits keep). The first is the
+class-7 override of section 9, as if it had come after the base layers were
+fixed. Its 108 library cells become 160 spare gates, 40 on each selector,
+because an OR3 takes two OR2, an AO221 an AO22 and an OR2, an AOI221 an AO22
+and a NOR2, and an OA211 an OR2 and an AND3. The gates and their distances
+are listed below.
+
+.. table:: Class-7 override built from spares
+
+   ============================= ====== ====== ====== ====== =====
+   Figure                        Sel. 0 Sel. 1 Sel. 2 Sel. 3 Total
+   ============================= ====== ====== ====== ====== =====
+   OR2                           19     19     19     19     76
+   INV                           11     11     11     11     44
+   AO22                          6      6      6      6      24
+   NOR2                          3      3      3      3      12
+   AND3                          1      1      1      1      4
+   Farthest pin, worst (um)      39.3   63.4   57.4   106.2  106.2
+   Farthest pin, median (um)     15.2   26.8   36.3   57.5   28.6
+   ============================= ====== ====== ====== ====== =====
+
+The selector clusters give 42 of the 76 OR2 gates, and the rest come from the
+grid clusters of the east half. No output wire is long enough to need a
+buffer (140 um of wire, the load at which an x1 gate reaches 90% of the slew
+limit at SS). With the first population, two OR2 a cluster, the same change
+reached spares up to 274 um away.
+
 11 Power grid
 =============
 
