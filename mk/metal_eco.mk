@@ -62,3 +62,14 @@ endef
 
 $(eval $(call metal_eco,build/metal/flow,build/flow,1250))
 $(eval $(call metal_eco,build/metal_900/flow,build/flow_900,1111))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff-torne_ats-metal handoff-torne_ats_900-metal
+
+handoff: handoff-torne_ats-metal handoff-torne_ats_900-metal
+
+$(eval $(call handoff_revision,torne_ats-metal,$(METAL_BUILD)/flow,1250))
+$(eval $(call handoff_revision,torne_ats_900-metal,$(METAL_900_BUILD)/flow,$(GRADE_PERIOD)))
