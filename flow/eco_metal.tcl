@@ -6,6 +6,7 @@
 # FLOW_BUILD names the metal revision's folder, which already holds the
 # patched RTL's synthesis. METAL_BASE names the base grade's folder.
 source flow/open.tcl
+source flow/block_listing.tcl
 set_thread_count 4
 
 set base $::env(METAL_BASE)
@@ -20,24 +21,7 @@ file mkdir $reports $build/logs $build/metal_compare
 
 # The helper reads the block as a plain list of cells, pins and ports.
 set listing $build/eco_metal_block.txt
-set handle [open $listing w]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  puts $handle "i [$inst getName] [[$inst getMaster] getName] $x $y"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      puts $handle "p [[$iterm getMTerm] getName] [$net getName]"
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] ni {POWER GROUND}} {
-    puts $handle "b [$bterm getName] [$bterm getIoType] [$net getName]"
-  }
-}
-close $handle
+write_block_listing $block $listing
 
 set edits_file $build/eco_metal_edits.txt
 exec python3 flow/eco_metal.py \

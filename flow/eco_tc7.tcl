@@ -37,6 +37,7 @@ set_thread_count $eco_threads
 
 source flow/scenes.tcl
 source flow/eco_route.tcl
+source flow/block_listing.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use
@@ -139,24 +140,7 @@ if {$resume eq ""} {
 
   # The helper reads the block as a plain list of cells, pins and ports.
   set listing $build/eco_tc7_block.txt
-  set handle [open $listing w]
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    puts $handle "i [$inst getName] [[$inst getMaster] getName] $x $y"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        puts $handle "p [[$iterm getMTerm] getName] [$net getName]"
-      }
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] ni {POWER GROUND}} {
-      puts $handle "b [$bterm getName] [$bterm getIoType] [$net getName]"
-    }
-  }
-  close $handle
+  write_block_listing $block $listing
 
   set patch $build/eco_tc7_patch.txt
   exec python3 flow/eco_cone.py \

@@ -47,7 +47,7 @@ $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb
 $(ECO_HASHES)/synth.sha: $(COMMON) flow/synth.tcl eco/rtl.patch $(RTL_FILES) $(ECO_BUILD)/design.json FORCE
 	$(digest)
 
-$(ECO_HASHES)/patch.sha: $(OPEN) $(SCENES) flow/eco_tc7.tcl flow/eco_route.tcl flow/eco_cone.py $(ECO_FLOW)/1_synth.v \
+$(ECO_HASHES)/patch.sha: $(OPEN) $(SCENES) flow/eco_tc7.tcl flow/eco_route.tcl flow/block_listing.tcl flow/eco_cone.py $(ECO_FLOW)/1_synth.v \
                          $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef FORCE
 	$(digest)
 

@@ -12,7 +12,7 @@ eco-metal-900: build/metal_900/flow/6_final.odb build/metal_900/flow/6_final.gds
 masks-metal:     build/metal/flow/reports/mask_diff.txt
 masks-metal-900: build/metal_900/flow/reports/mask_diff.txt
 
-METAL_ECO_SCRIPTS := $(OPEN) $(SCENES) flow/eco_metal.tcl flow/eco_metal.py flow/eco_cone.py \
+METAL_ECO_SCRIPTS := $(OPEN) $(SCENES) flow/eco_metal.tcl flow/block_listing.tcl flow/eco_metal.py flow/eco_cone.py \
                      flow/metal_route.tcl flow/metal_splice.py flow/eco_metal_final.tcl \
                      flow/eco_metal_timing.tcl
 
