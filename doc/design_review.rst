@@ -586,3 +586,202 @@ The findings are listed below, with the run that covers each fix.
        revisions (run record Release 1.1, section "The 800 MHz
        revisions"). The speed grade's release 1.1 run on d0ba069 split five
        nets of its own and passed electrical 13 of 13.
+
+8 Review of the spare cell and metal-only plan
+==============================================
+
+The plan for release 1.2 (spare cells in the base layout of both grades,
+and the metal-only revisions ``torne_ats-metal`` and
+``torne_ats_900-metal``) was reviewed in the same way before its first run,
+with only the specification and the plan as input. Cases S1 to S5 came from
+a first review of the plan, and R1 to R9 from a second one. The findings are
+listed below.
+
+.. list-table:: Findings on the spare cell and metal-only plan
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ``max_residence`` of 0 read as no limit lets an overloaded slow
+       shaper (1 Mb/s, burst 1,522 B, 1,522 B frames every 1,230 ns) run
+       *B* more than 2^30 ns ahead of ``time_now`` after 89 frames. The
+       scrub then reads it as stale and refills the bucket.
+     - serious
+     - A field of 0 selects a limit of 2^29 ns, the largest power of two
+       that keeps every loop comparison inside the window (specification
+       sections 9.6 to 9.8).
+     - The metal bench's slow shaper case (after ``+test=shaper``): frames
+       0 to 44 kept and every later one dropped, bucket and group times
+       within 2^30 ns of ``time_now`` after each frame. It fails on the
+       base RTL.
+   * - S2
+     - The earlier ECO stages remove the wires of every net, so a frozen
+       V4 to M9 and a rerouted-net goal would fail, and an incremental
+       route on the database moves neighbours and clock trunks.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, on M2 to M4, and spliced
+       back (``flow/metal_route.tcl``).
+     - Trial on the release 1.1 base (run record Metal-only route trial):
+       M1 and V4 to M9 equal to the base. The frozen check of each metal
+       revision in the release 1.2 run: not yet run.
+   * - S3
+     - A plain spare flop fails the scan replacement rule, a scan flop with
+       SE tied fails the scan enable and coverage rules, and joining a
+       spare flop's clock in metal reroutes a clock net with runs on M5.
+     - serious
+     - Spare flops are SDFHx1 on ``clk`` and ``scan_en`` from insertion,
+       stitched with the other flops, with only D tied.
+     - The floorplan and scan check on the 1.2 placement (commit a791c41): 16 chains, no fault, no flop outside a chain, no spare off the tree. The scan shift and the check on the final databases: release 1.2 run, not yet run.
+   * - S4
+     - The first cell list could not build the class-7 sizing case (AND3,
+       AO22, OR2, XOR2 and a multiplexer per selector; the kit has no
+       multiplexer cell).
+     - medium
+     - The cell list of specification section 10.5, with AO22 and an
+       inverter for a multiplexer.
+     - The sizing table of specification section 10.5
+       (``scripts/spare_sizing.tcl``).
+   * - S5
+     - A metal change on one grade only would make the grades behave
+       differently for a ``max_residence`` of 0.
+     - medium
+     - ``torne_ats_900-metal`` makes the same change on the speed grade.
+     - The sign-off of ``torne_ats_900-metal``: release 1.2 run, not yet run.
+   * - R1
+     - A changed net rerouted whole on M2 to M4 loses any base wiring on M1
+       or on M5 and above, such as a long field or term net between the
+       parameter memories and the loop.
+     - serious
+     - Signals route from M2 up. Each changed net keeps its base wiring
+       less the dead ends to pins that it lost, and only its new pins are
+       routed. The route stops if a removed piece reaches V4 or above.
+     - Trial on the release 1.1 base: two of the four swapped gates had
+       inputs with wiring on M5 and above, and V4 to M9 stayed equal.
+       The frozen check of each metal revision: release 1.2 run, not yet run.
+   * - R2
+     - The residence change lands in the parameter stage, where only the
+       grid has spares, about 20 cells on the late sum bits.
+     - medium
+     - Two clusters among the registers of the residence and bucket limit
+       sums (``param``). The loop clusters stay, because a change to the
+       loop itself lands at the macro pin edges.
+     - The residence case of the sizing table, specification section 10.5.
+   * - R3
+     - With a field of 0 the bucket time reaches ``A + 2^29 + D``, past the
+       bound of less than 2^29 ns ahead stated in section 4.3.
+     - minor
+     - Section 9.7 gives the bounds of the metal revisions, *B* up to
+       ``time_now + 2^29 + 2^28``, and the margin of each comparison.
+     - The random shaper probe of the metal bench at 2^29 and 2^29 + 1 ns
+       with random *L* and *F*.
+   * - R4
+     - A shaper moved to another scheduler group can break the bound
+       between its bucket time and its group's time, in the base from
+       F - L of 922,755,072 ns and in the metal revisions from
+       452,984,832 ns.
+     - minor
+     - No RTL change. Section 9.7 states that each shaper keeps its group,
+       as section 4.3 assumes for the base.
+     - Not covered by a test. The bench never moves a shaper between
+       groups.
+   * - R5
+     - The plan gave no count per type and no number of tie cells, so tie
+       fanout and the 2% figure could not be checked.
+     - minor
+     - Section 10.5 gives the counts, at most 24 loads a tie, and dont_touch
+       on the gates and ties.
+     - The floorplan and scan check counts the spares by cluster and type.
+      
+   * - R6
+     - The release groups have no region guides, so "inside each release
+       group's region" names nothing in the database.
+     - minor
+     - The selector clusters are placed by query at the quartiles of each
+       selector's placed cells.
+     - The headroom check of the release groups counts the spares with the
+       other cells. On the 1.2 placement of the speed grade (commit 4b6c1c9)
+       the four windows stood below the 75% limit.
+   * - R7
+     - The metal revisions' frozen table names neither the chains nor the
+       macros.
+     - minor
+     - ``base_layers`` holds every cell in its place, macros included. The
+       chains are held by the floorplan and scan check and the scan shift
+       on each metal revision's final database.
+     - Release 1.2 run, not yet run.
+   * - R8
+     - The interface specification, which the bench is written from, did
+       not give the rule of the metal revisions.
+     - minor
+     - Interface specification sections 2.3 and 3.2 give it.
+     - The metal bench.
+   * - R9
+     - The spares do not serve the base function, and no reason was
+       written.
+     - minor
+     - Section 10.5 gives the reason, the count and the area.
+     - Specification section 10.5.
+
+9 Review of release 1.1
+=======================
+
+Release 1.1 was reviewed after its release runs. The findings are listed
+below, with the run that covers each fix.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 4 34 6 28 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The README was about 20,000 characters, with release history and
+       closure narrative.
+     - minor
+     - The README gives the design, the picture, the status, the targets,
+       building and the repository. History moved to the run records.
+     - README of commit 3542619, 12,267 characters.
+   * - H2
+     - The 800 MHz release make of 1.1 ended in SIGNOFF FAIL on a pending
+       row with nothing under it, and PASS came from a second make on the
+       same databases.
+     - medium
+     - Before a release make starts, the pending list holds only items that
+       fail on its inputs.
+     - Release 1.2 run, not yet run.
+   * - H3
+     - The class-7 stage's hold repair branch had never run.
+     - medium
+     - The hold threshold can be raised for a test run
+       (``ECO_HOLD_THRESHOLD``), with the repair margin counted above it.
+     - The branch run on a scratch copy: not yet run.
+   * - H4
+     - The shift constraints found scan flops by the ``SDF*`` name prefix,
+       and skipped the case setting silently when none was found.
+     - medium
+     - Scan flops are the edge-triggered registers with an SE pin, and the
+       constraints stop once ``scan_in[0]`` is stitched and none is found.
+     - On the release 1.1 final database the query finds 9,841 SE pins, as
+       the prefix did, and with the query made to find nothing the
+       constraints stop with the error.
+   * - H5
+     - The base revision's ``rel1_valid`` setup fell from +231.0 ps to
+       +151.0 ps through an INVx1 with 129.7 ps of slew on the core reset
+       synchronizer's fan-out, and no repair sized it.
+     - medium
+     - Every setup repair acted only below zero, and this path never was.
+       The tree stage now repairs setup to a 150 ps margin (run record
+       Setup margin of the tree stage's repair).
+     - The tree stage on the 1.1 input: INVx2, 83.3 ps of slew, +156.3 ps
+       at that stage. The 1.2 base at the global route stage (commit 225fa75):
+       func SS +116.4 ps, against +73.5 ps in release 1.1, and the 900 MHz
+       grade +111.4 ps against +4.8 ps.
