@@ -637,7 +637,10 @@ listed below.
      - serious
      - Spare flops are SDFHx1 on ``clk`` and ``scan_en`` from insertion,
        stitched with the other flops, with only D tied.
-     - The floorplan and scan check on the 1.2 placement (commit a791c41): 16 chains, no fault, no flop outside a chain, no spare off the tree. The scan shift and the check on the final databases: release 1.2 run, not yet run.
+     - The floorplan and scan check on the 1.2 placement (commit a791c41): 16
+       chains, no fault, no flop outside a chain, no spare off the tree. The
+       scan shift and the check on the final databases: release 1.2 run, not
+       yet run.
    * - S4
      - The first cell list could not build the class-7 sizing case (AND3,
        AO22, OR2, XOR2 and a multiplexer per selector; the kit has no
