@@ -42,10 +42,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Placeholder of 0 until the metal ECO plan gives its count of changed nets
+# The ECO plan reconnects 40 nets on the 1.2 base: 15 new ones, 13 field
+# bits, the reset, the three old D nets and eight tie nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 40
 
 # ------------------------------------------------------------------------------
 # Modes
