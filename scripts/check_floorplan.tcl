@@ -703,7 +703,16 @@ dict for {cluster types} $clusters {
     }
   }
 }
-set logic_cells [expr {[llength [$block getInsts]] - $spare_cells}]
+# Fill, taps and macros are not counted among the cells.
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+      && [$master getName] ne $tap_master} {
+    incr logic_cells
+  }
+}
+set logic_cells [expr {$logic_cells - $spare_cells}]
 set spare_share [expr {double($spare_cells) / $logic_cells}]
 judge spares/clusters [expr {![llength $incomplete] && [dict size $clusters] > 0}] \
   "[dict size $clusters] clusters by region: $region_counts; [llength $incomplete] incomplete [lrange $incomplete 0 4]"
