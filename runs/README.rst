@@ -71,6 +71,11 @@ runs that decided something are listed after the table.
    800 1.1 run 2 ECO rev.    d0ba069  final          +133.9    0         +5.1      0                 0      8,741
    metal route trial         3542619+ metal route    -         -         -         0                 0      -
    tree margin trial         dccd5ee+ clock tree     +153.6    0         +2.2      -                 -      -
+   800 1.2 run 1 final       4b6c1c9  final          +168.1    0         +5.6      0                 0      8,809
+   800 1.2 run 2 grt         225fa75  global route   +116.4    0         +1.5      0                 -      -
+   800 1.2 run 2 ECO stage   af4c300  ECO route      +168.1    0         +5.6      0                 0      -
+   800 1.2 run 2 sign-off    09ffb82  final          +168.1    0         +5.6      0                 0      8,809
+   800 1.2 metal ECO         af4c300  metal route    -         -         -         -                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 The RTL is frozen from commit 36f6284 on, with the changes of the second
@@ -101,3 +106,4 @@ Records:
 - Release 1.1: the 900 MHz speed grade from an empty build folder (``release_1_1.rst``)
 - Metal-only route of changed nets on the release 1.1 base (``metal_route_trial.rst``)
 - Setup margin of the tree stage's repair (``reset_fanout_sizing.rst``)
+- Release 1.2: spare cells and the metal-only revisions (``release_1_2.rst``)

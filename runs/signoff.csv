@@ -5,19 +5,19 @@ torne_ats,bench_enqueue_latency_cycles,8
 torne_ats,bench_release_latency_cycles,8
 torne_ats,bench_workload_end_ns,10883
 torne_ats,bench_workload_start_ns,5883
-torne_ats,cell_area_um2,8732.15
+torne_ats,cell_area_um2,8809.47
 torne_ats,core_area_um2,31953.4
 torne_ats,die_area_um2,33548.1
 torne_ats,excepted_endpoints,612
 torne_ats,exceptions,16
-torne_ats,hold_slack_ns,0.004922
+torne_ats,hold_slack_ns,0.00558
 torne_ats,max_delays_ns,1.25
 torne_ats,period_ns,1.25
-torne_ats,power_mw,118.381
-torne_ats,setup_slack_ns,0.12876
+torne_ats,power_mw,117.664
+torne_ats,setup_slack_ns,0.168119
 torne_ats,synth_cells,52702
-torne_ats,timed_endpoints,43291
-torne_ats,wire_length_um,413306
+torne_ats,timed_endpoints,43361
+torne_ats,wire_length_um,415748
 torne_ats-eco,bench_cycles,8725
 torne_ats-eco,bench_descriptors_per_1000_cycles,1000
 torne_ats-eco,bench_enqueue_latency_cycles,8

@@ -1,0 +1,120 @@
+.. ============================================================================
+.. release_1_2.rst
+.. Release 1.2: spare cells and the metal-only revisions
+.. ============================================================================
+
+=======================================================
+Release 1.2: spare cells and the metal-only revisions
+=======================================================
+
+Release 1.2 adds spare cells to the base layout of both grades
+(specification section 10.5) and the metal-only revisions
+``torne_ats-metal`` and ``torne_ats_900-metal``, which give a
+``max_residence`` of 0 a limit of 2^29 ns (specification sections 9.6 to
+9.8). It also carries the fixes of the review of release 1.1 (design review,
+section 9): the shift constraints find scan flops by their scan enable pin,
+and the tree stage repairs setup to a 150 ps margin. All five
+configurations are rebuilt from empty build folders. The 800 MHz
+revisions run in one fresh clone and the speed grade in another, with the
+locked limits beside each, and each clone is moved forward only across
+commits that leave the inputs of its remaining stages as they were.
+
+First run, commit 4b6c1c9
+=========================
+
+The first run built the base from synthesis to its final database in
+1 h 47 min on commit 4b6c1c9. A trial sign-off of that database stopped in
+every check that reads the final netlist::
+
+   ERROR: Cannot add cell `\spare_grid_0_0_tielo_0' because a signal with
+   the same name was already created
+
+``flow/spares.tcl`` had named each tie net after its TIELO cell, and the
+written netlist declared the name twice. The parasitics check also counted
+the 113 tie nets as unextracted for the same reason. Commit 225fa75 names
+the nets ``spare_CLUSTER_low_N``, which changes the input of the scan stage,
+so both grades were built again from that stage on, and the speed grade's
+route of the first run was stopped. A copy of the first database with the
+nets renamed passed structure, equiv, crossings and gatesim, and the second
+build gave the same global route figures as the first (func SS +116.4 ps,
+hold +6.6 ps).
+
+Base revision
+=============
+
+The base was built on commit 225fa75 (the clone was moved to af4c300
+before the ECO stage, across commits that changed only the ECO scripts,
+documents and make rules of the later stages). The stage times and the
+sign-off figures are listed below.
+
+.. table:: Stage times of the base revision, second run
+
+   ========================================= ======== ==========
+   Stage                                     Threads  Time
+   ========================================= ======== ==========
+   scan stage (spares and chains)            8        9 s
+   placement to global route (5 stages)      8        17.4 min
+   trial route                               14       30.5 min
+   ECO stage (repair, route of every net)    14       56.3 min
+   final stage, GDS, picture, views          8        about 7 min
+   ========================================= ======== ==========
+
+``make signoff-base SIGNOFF_FLAGS=--record`` on commit 09ffb82 gave
+SIGNOFF PASS with 28 checks passed and renewed the base rows of
+``runs/signoff.csv``. Its own checks stopped at the floorplan check of the
+final database, whose spare share counted the fill cells (0.28% of 454,960
+cells). Commit 8b1642a counts standard cells only, and the check then passed
+29 of 29 on the same database (2.28% of 55,021 cells, utilization 58.6% with
+the spares and 58.2% without).
+
+.. table:: Base revision, release 1.1 and release 1.2
+
+   ================================== =============== ===============
+   Figure                             Release 1.1     Release 1.2
+   ================================== =============== ===============
+   Setup, func SS                     +128.8 ps       +168.1 ps
+   Setup, shift SS                    +1,018.3 ps     +1,001.2 ps
+   Hold at SS, TT, FF                 +4.9, +11.0,    +11.1, +14.0,
+                                      +7.1 ps         +5.6 ps
+   ``rel1_valid`` setup at SS         +151.0 ps       +168.2 ps
+   Port skew, clk, SS                 22.6 ps         30.7 ps
+   Clock pin slew at TT (limit 60)    32.9 ps         57.8 ps
+   Register skew, clock report, SS    34.4 ps         59.9 ps
+   IR drop, worse rail (estimate)     2.20%           2.21%
+   Power, workload at TT (estimate)   118.4 mW        117.7 mW
+   Cell area                          8,732.2 um2     8,809.5 um2
+   Wire length                        413,306 um      415,750 um
+   ================================== =============== ===============
+
+The clock pin slew and the register skew rose against release 1.1 and stand
+near their limits; the worst slew is on a ring clock pin of the ring node.
+Their cause was not traced in this run.
+
+Metal-only revision at 800 MHz
+==============================
+
+``make eco-metal`` ran on the base's final database in 42.6 min, 31 min of
+which is the comparison of the two syntheses. The comparison proved 11,867
+of 11,870 state points equal and found exactly the three registers that the
+ECO plan names. The stage used 15 spares (AND2 2, AND3 5, INV 1, NAND2 1,
+NOR2 3, XNOR2 1, XOR2 2) from the clusters ``grid_1_0`` to ``grid_1_3`` and
+``param_b``, and reconnected 40 nets. No cell was added, removed, resized or
+moved. The route of the 40 nets took 1 min 45 s at a peak of 4.4 GB and left
+no marker.
+
+.. table:: Changed registers of torne_ats-metal
+
+   ================================ ========== =========
+   Register                         SS setup   FF hold
+   ================================ ========== =========
+   ``u_param.limit_rows[29]_reg/D`` +302.9 ps  +75.3 ps
+   ``u_param.limit_rows[30]_reg/D`` +282.1 ps  +47.5 ps
+   ``u_param.limit_rows[31]_reg/D`` +274.3 ps  +60.3 ps
+   ================================ ========== =========
+
+The shaper loop keeps +273.0 ps at SS on the metal revision, the base's
+figure to the tenth of a ps (record Shaper loop restructuring).
+
+The first sign-off of the revision ran beside the speed grade's ECO stage
+with 12 jobs and was stopped at 05:56 UTC, with 335 MB of memory left, so
+that the route was not killed. It runs again with 4 jobs.

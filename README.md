@@ -33,8 +33,23 @@ Release 1.0 and Release 1.1 give each run and end with what was not checked.
 | `torne_ats-eco` | 800 MHz | signed off | SIGNOFF PASS, 29 checks (30 with `--release`) | 1.1, d0ba069 | ba8e190 run, d0ba069 sign-off |
 | `torne_ats_900` | 900 MHz | signed off | SIGNOFF PASS, 29 checks (30 with `--release`) | 1.1, d0ba069 | d0ba069, speed grade release 1.1 run |
 
-The project's own checks passed on every final database. No item is
-pending, so `signoff/pending` is absent.
+The project's own checks passed on every final database of release 1.1.
+No item is pending, so `signoff/pending` is absent.
+
+Release 1.2 adds spare cells to the base layout of both grades and the
+metal-only revisions `torne_ats-metal` and `torne_ats_900-metal`, which give
+a `max_residence` of 0 a limit of 2^29 ns. Its release run is under way, and
+the state of each configuration on the 1.2 base is listed below. The run
+record Release 1.2 gives the runs. The target tables that follow keep the
+release 1.1 figures until release 1.2 is signed off in full.
+
+| Configuration | Release 1.2 state | Run |
+|---|---|---|
+| `torne_ats` | SIGNOFF PASS, 28 checks, with `--record`; own checks passed (floorplan 29 of 29, clock report) | 225fa75 run, 09ffb82 sign-off |
+| `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; sign-off running | 225fa75 base, af4c300 ECO stage |
+| `torne_ats-eco` | class-7 stage not yet run on the 1.2 base | |
+| `torne_ats_900` | ECO stage running | 225fa75 run |
+| `torne_ats_900-metal` | not yet run | |
 
 ## 2 Targets and measured results
 
