@@ -117,4 +117,23 @@ figure to the tenth of a ps (record Shaper loop restructuring).
 
 The first sign-off of the revision ran beside the speed grade's ECO stage
 with 12 jobs and was stopped at 05:56 UTC, with 335 MB of memory left, so
-that the route was not killed. It runs again with 4 jobs.
+that the route was not killed. Run again with 4 jobs on commit 09ffb82, it
+passed lock, size, structure, placement, design, equiv, crossings and grid,
+and failed two checks::
+
+   FAIL  frozen  16 of 17 items passed
+     fail layer/M1: 33 changes: _36977_ (VIA12 new at 67.149 82.773),
+     config_param_read_data[44] (VIA12 new at 67.725 66.771), ...
+   FAIL  lvs     6 of 7 items passed
+     fail shorts: 3 shorts: net3429 to net3434 to net3435 to net3437,
+     _36976_ to _36977_ to _37487_ to metal_residence_0,
+     config_param_read_data[45] to config_param_read_data[46] to
+     config_param_read_data[47] to metal_residence_1
+
+Each shorted group is the set of inputs of spare gates that were tied by
+one tie net, and the router's own check had found no marker. The route's
+trim removes a lost pin's wiring only where it is a dead end, so the old
+tie wiring still reaches the pins that left the tie net. Every new
+connection to a cell pin needs a V1 via, whose enclosure lies on M1, and
+the frozen check counts each such via as a change of M1. The revision is
+not signed off.

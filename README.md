@@ -46,9 +46,9 @@ release 1.1 figures until release 1.2 is signed off in full.
 | Configuration | Release 1.2 state | Run |
 |---|---|---|
 | `torne_ats` | SIGNOFF PASS, 28 checks, with `--record`; own checks passed (floorplan 29 of 29, clock report) | 225fa75 run, 09ffb82 sign-off |
-| `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; sign-off running | 225fa75 base, af4c300 ECO stage |
+| `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; sign-off FAIL on LVS (3 shorts left by the route's trim of the tie nets) and on frozen M1 (33 new V1 vias on pins), not signed off | 225fa75 base, af4c300 ECO stage, 09ffb82 sign-off |
 | `torne_ats-eco` | class-7 stage not yet run on the 1.2 base | |
-| `torne_ats_900` | ECO stage running | 225fa75 run |
+| `torne_ats_900` | ECO stage running | 225fa75 run, af4c300 from the trial route on |
 | `torne_ats_900-metal` | not yet run | |
 
 ## 2 Targets and measured results
