@@ -131,9 +131,10 @@ and failed two checks::
      config_param_read_data[47] to metal_residence_1
 
 Each shorted group is the set of inputs of spare gates that were tied by
-one tie net, and the router's own check had found no marker. The route's
-trim removes a lost pin's wiring only where it is a dead end, so the old
-tie wiring still reaches the pins that left the tie net. Every new
+one tie net, and the router's own check had found no marker. The likely
+cause, not yet confirmed, is the route's trim, which removes a lost pin's
+wiring only where it is a dead end, so that old tie wiring can still reach
+pins that left the tie net. Every new
 connection to a cell pin needs a V1 via, whose enclosure lies on M1, and
 the frozen check counts each such via as a change of M1. The revision is
 not signed off.
