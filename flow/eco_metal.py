@@ -4,6 +4,8 @@
 # ==============================================================================
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -617,9 +619,23 @@ def main():
         print(line)
         report.append(line)
 
-    # Changed registers of the syntheses
-    equivalences, unproved, unmatched, compared = changed_registers(
-        arguments.base, arguments.patched, cells, arguments.liberty, arguments.work)
+    # Changed registers of the syntheses. The proof takes half an hour, so
+    # its result is kept in the work folder under the digest of its inputs
+    # and taken again only for the same netlists and libraries.
+    digest = hashlib.sha256()
+    for path in [arguments.base, arguments.patched] + sorted(arguments.liberty):
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    kept = f"{arguments.work}/comparison_{digest.hexdigest()[:16]}.json"
+    if os.path.exists(kept):
+        with open(kept) as handle:
+            equivalences, unproved, unmatched, compared = json.load(handle)
+        say(f"Comparison taken from {kept}")
+    else:
+        equivalences, unproved, unmatched, compared = changed_registers(
+            arguments.base, arguments.patched, cells, arguments.liberty, arguments.work)
+        with open(kept, "w") as handle:
+            json.dump([equivalences, unproved, unmatched, compared], handle)
     say(f"State points compared: {compared} ({equivalences} equivalences), "
         f"proved equal: {equivalences - len(unproved)}")
     for point in unmatched:
