@@ -75,8 +75,9 @@ proc segment_box {layer width from to} {
 }
 
 # Paths of a wire in DEF order, one list of shapes each: segments as
-# {rect LAYER X1 Y1 X2 Y2}, RECT patches as {patch LAYER X1 Y1 X2 Y2} and
-# vias as {via VIA X Y}. The decoder gives no
+# {rect LAYER X1 Y1 X2 Y2 TEXT}, RECT patches as {patch LAYER X1 Y1 X2 Y2 TEXT}
+# and vias as {via VIA X Y TEXT}, where TEXT is the shape as a DEF statement
+# of its own, or empty under a non-default rule. The decoder gives no
 # RECT operands in Tcl, so those are read from the wire's data words.
 proc wire_paths {wire} {
   set decoder [odb::dbWireDecoder]
@@ -110,13 +111,20 @@ proc wire_paths {wire} {
         if {$opcode == $odb::dbWireDecoder_POINT} {
           lassign [$decoder getPoint] x y
           set next [list $x $y [expr {$width / 2}]]
+          set next_text "( $x $y )"
         } else {
           set next [$decoder getPoint_ext]
+          set next_text "( [join $next] )"
         }
         if {[llength $point] && [lrange $point 0 1] ne [lrange $next 0 1]} {
-          lappend shapes [segment_box $layer $width $point $next]
+          set text ""
+          if {$rule eq "NULL"} {
+            set text "[$layer getName] $point_text $next_text"
+          }
+          lappend shapes [list {*}[segment_box $layer $width $point $next] $text]
         }
         set point $next
+        set point_text $next_text
       } \
       $odb::dbWireDecoder_VIA - \
       $odb::dbWireDecoder_TECH_VIA {
@@ -126,13 +134,18 @@ proc wire_paths {wire} {
           set via [$decoder getTechVia]
         }
         lassign $point x y
-        lappend shapes [list via $via $x $y]
+        set text ""
+        if {$rule eq "NULL"} {
+          set text "[$layer getName] ( $x $y ) [$via getName]"
+        }
+        lappend shapes [list via $via $x $y $text]
         if {[[$via getBottomLayer] getName] eq [$layer getName]} {
           set layer [$via getTopLayer]
         } else {
           set layer [$via getBottomLayer]
         }
         set point [list $x $y [expr {[layer_width $layer $rule] / 2}]]
+        set point_text "( $x $y )"
       } \
       $odb::dbWireDecoder_RECT {
         set index [$decoder getJunctionId]
@@ -142,8 +155,12 @@ proc wire_paths {wire} {
           lappend offsets [$wire getData [expr {$index + $word}]]
         }
         lassign $offsets dx1 dy1 dx2 dy2
+        set text ""
+        if {$rule eq "NULL"} {
+          set text "[$layer getName] ( $x $y ) RECT ( $dx1 $dy1 $dx2 $dy2 )"
+        }
         lappend shapes [list patch $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
-                          [expr {$x + $dx2}] [expr {$y + $dy2}]]
+                          [expr {$x + $dx2}] [expr {$y + $dy2}] $text]
       } \
       $odb::dbWireDecoder_RULE {
         set rule [[$decoder getRule] getNonDefaultRule]
@@ -215,12 +232,14 @@ proc bterm_boxes {bterm} {
 # Changed nets
 # ------------------------------------------------------------------------------
 
-# Every changed net keeps its old wiring, less the dangling ends on M1 to M4
-# that led to pins it has lost. The kept wiring becomes one pin of the net
-# in this session, and only the pins it has gained are routed to it, so
-# that unchanged pins keep their vias and M1, and V4 to M9 stay as they
-# were. A net left without wiring is routed from its pins.
-proc trim_plan {net paths} {
+# Every changed net keeps its old wiring, less every shape on M1 to M4 that
+# lands on a pin it has lost and the dead ends left behind. Each shape of a
+# path is trimmed on its own, so a path that runs on past a lost pin is
+# split there. The kept wiring becomes one pin of the net in this session,
+# and only the pins it has gained are routed to it, so that unchanged pins
+# keep their vias and M1, and V4 to M9 stay as they were. A net left
+# without wiring is routed from its pins.
+proc trim_plan {net paths foreign} {
   global held_layers
   set pins {}
   foreach iterm [$net getITerms] {
@@ -230,46 +249,32 @@ proc trim_plan {net paths} {
     lappend pins [list bterm $bterm [bterm_boxes $bterm]]
   }
 
-  set count [llength $paths]
-  for {set i 0} {$i < $count} {incr i} {
-    set boxes($i) [path_boxes [lindex $paths $i]]
-    set patch($i) 1
+  # Shapes
+  set count 0
+  set path_count [llength $paths]
+  for {set i 0} {$i < $path_count} {incr i} {
+    set path_shapes($i) {}
     foreach shape [lindex $paths $i] {
-      if {[lindex $shape 0] ne "patch"} {
-        set patch($i) 0
-      }
-    }
-    set upper($i) 0
-    set bottom_boxes {}
-    foreach box $boxes($i) {
-      set layer [lindex $box 0]
-      if {$layer in $held_layers} {
-        set upper($i) 1
-      }
-      if {$layer eq "M1"} {
-        lappend bottom_boxes $box
-      }
-    }
-    set touched($i) {}
-    for {set p 0} {$p < [llength $pins]} {incr p} {
-      if {[boxes_touch $boxes($i) [lindex $pins $p 2]]} {
-        lappend touched($i) $p
-      }
-    }
-    # M1 that reaches no pin of the net was on a pin that left it
-    set lost($i) 0
-    foreach box $bottom_boxes {
-      set reaches 0
-      foreach pin $pins {
-        if {[boxes_touch [list $box] [lindex $pin 2]]} {
-          set reaches 1
+      set owner($count) $i
+      set text($count) [lindex $shape end]
+      set boxes($count) [shape_boxes $shape]
+      set patch($count) [expr {[lindex $shape 0] eq "patch"}]
+      set upper($count) 0
+      foreach box $boxes($count) {
+        if {[lindex $box 0] in $held_layers} {
+          set upper($count) 1
         }
       }
-      if {!$reaches} {
-        set lost($i) 1
+      set touched($count) {}
+      for {set p 0} {$p < [llength $pins]} {incr p} {
+        if {[boxes_touch $boxes($count) [lindex $pins $p 2]]} {
+          lappend touched($count) $p
+        }
       }
+      set neighbours($count) {}
+      lappend path_shapes($i) $count
+      incr count
     }
-    set neighbours($i) {}
   }
   for {set i 0} {$i < $count} {incr i} {
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
@@ -280,17 +285,27 @@ proc trim_plan {net paths} {
     }
   }
 
-  # Trim. Patches fill notches of the wire beside them, so they neither
-  # count as a branch nor go before that wire does.
+  # Shapes on lost pins. The base wiring touched no pin of another net, so
+  # a shape on a pin that is now elsewhere was on a pin the net lost.
   for {set i 0} {$i < $count} {incr i} {
     set alive($i) 1
-    if {$lost($i)} {
-      if {$upper($i)} {
-        error "[$net getName]: path $i on a removed pin reaches V4 or above"
+    foreach pin $foreign {
+      lassign $pin label pin_boxes
+      if {[boxes_touch $boxes($i) $pin_boxes]} {
+        if {$upper($i)} {
+          error "[$net getName]: a shape on lost pin $label reaches V4 or above"
+        }
+        set alive($i) 0
       }
-      set alive($i) 0
     }
   }
+
+  # Dead ends. Only shapes next to a removed one are candidates, and a
+  # shape goes when its remaining neighbours still touch each other without
+  # it. Stubs that overlap at a junction then go one after the other,
+  # where a count of branches keeps both. Patches fill notches of the wire
+  # beside them, so they neither count as a branch nor go before that wire
+  # does.
   set trimming 1
   while {$trimming} {
     set trimming 0
@@ -298,13 +313,36 @@ proc trim_plan {net paths} {
       if {!$alive($i) || $upper($i) || [llength $touched($i)]} {
         continue
       }
-      set degree 0
+      set frontier 0
+      set others {}
       foreach j $neighbours($i) {
-        if {!$patch($j)} {
-          incr degree $alive($j)
+        if {!$alive($j)} {
+          set frontier 1
+        } elseif {!$patch($j)} {
+          lappend others $j
         }
       }
-      if {$degree <= !$patch($i)} {
+      if {!$frontier} {
+        continue
+      }
+      if {$patch($i)} {
+        set dead [expr {![llength $others]}]
+      } else {
+        set linked [lrange $others 0 0]
+        set queue $linked
+        while {[llength $queue]} {
+          set j [lindex $queue 0]
+          set queue [lrange $queue 1 end]
+          foreach k $neighbours($j) {
+            if {$k in $others && $k ni $linked} {
+              lappend linked $k
+              lappend queue $k
+            }
+          }
+        }
+        set dead [expr {[llength $linked] == [llength $others]}]
+      }
+      if {$dead} {
         set alive($i) 0
         set trimming 1
       }
@@ -312,20 +350,20 @@ proc trim_plan {net paths} {
   }
 
   # The kept wiring must stay in one piece
-  set kept {}
+  set kept_shapes {}
   for {set i 0} {$i < $count} {incr i} {
     if {$alive($i)} {
-      lappend kept $i
+      lappend kept_shapes $i
     }
   }
-  if {[llength $kept]} {
-    set reached([lindex $kept 0]) 1
-    set queue [list [lindex $kept 0]]
+  if {[llength $kept_shapes]} {
+    set reached([lindex $kept_shapes 0]) 1
+    set queue [list [lindex $kept_shapes 0]]
     while {[llength $queue]} {
       set i [lindex $queue 0]
       set queue [lrange $queue 1 end]
       set links $neighbours($i)
-      foreach j $kept {
+      foreach j $kept_shapes {
         foreach p $touched($i) {
           if {$p in $touched($j)} {
             lappend links $j
@@ -339,13 +377,36 @@ proc trim_plan {net paths} {
         }
       }
     }
-    if {[array size reached] != [llength $kept]} {
+    if {[array size reached] != [llength $kept_shapes]} {
       error "[$net getName]: trimmed wiring falls into pieces"
     }
   }
 
+  # Paths kept whole keep their DEF text, and the kept shapes of a split
+  # path each become a statement of their own.
+  set kept {}
+  set pieces {}
+  for {set i 0} {$i < $path_count} {incr i} {
+    set alive_shapes {}
+    foreach k $path_shapes($i) {
+      if {$alive($k)} {
+        lappend alive_shapes $k
+      }
+    }
+    if {[llength $alive_shapes] == [llength $path_shapes($i)]} {
+      lappend kept $i
+      continue
+    }
+    foreach k $alive_shapes {
+      if {$text($k) eq ""} {
+        error "[$net getName]: path $i under a non-default rule would be split"
+      }
+      lappend pieces $text($k)
+    }
+  }
+
   set joined {}
-  foreach i $kept {
+  foreach i $kept_shapes {
     foreach p $touched($i) {
       if {$p ni $joined} {
         lappend joined $p
@@ -362,10 +423,34 @@ proc trim_plan {net paths} {
     }
   }
   set kept_boxes {}
-  foreach i $kept {
+  foreach i $kept_shapes {
     lappend kept_boxes {*}$boxes($i)
   }
-  return [list $kept $old_pins $new_pins $kept_boxes]
+  return [list $kept $pieces $old_pins $new_pins $kept_boxes]
+}
+
+# Pins that a changed net may have lost are now on another changed net
+set foreign {}
+set seen [dict create]
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach other [$inst getITerms] {
+      if {[$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set other_net [$other getNet]
+      set owner [expr {$other_net eq "NULL" ? "" : [$other_net getName]}]
+      lappend foreign [list $owner [$inst getName]/[[$other getMTerm] getName] [iterm_boxes $other]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend foreign [list [$net getName] [$bterm getName] [bterm_boxes $bterm]]
+  }
 }
 
 set keep_file $work/metal_keep.txt
@@ -373,18 +458,27 @@ set keep [open $keep_file w]
 set routed_whole 0
 set branched     0
 set trimmed      0
+set kept_pins    0
 foreach net $changed {
   set name [$net getName]
   set wire [$net getWire]
   set paths {}
   set kept {}
+  set pieces {}
   if {$wire ne "NULL"} {
     set paths [wire_paths $wire]
-    lassign [trim_plan $net $paths] kept old_pins new_pins kept_boxes
+    set lost_pins {}
+    foreach pin $foreign {
+      lassign $pin owner label boxes
+      if {$owner ne $name} {
+        lappend lost_pins [list $label $boxes]
+      }
+    }
+    lassign [trim_plan $net $paths $lost_pins] kept pieces old_pins new_pins kept_boxes
     odb::dbWire_destroy $wire
   }
 
-  if {![llength $kept]} {
+  if {![llength $kept] && ![llength $pieces]} {
     puts $keep "$name whole [llength $paths]"
     puts "$name: routed from its pins"
     incr routed_whole
@@ -392,18 +486,20 @@ foreach net $changed {
   }
 
   puts $keep "$name kept [llength $paths] $kept"
-  puts "$name: [llength $kept] of [llength $paths] paths kept, [llength $new_pins] new pins"
+  foreach piece $pieces {
+    puts $keep "$name piece $piece"
+  }
+  puts "$name: [llength $kept] of [llength $paths] paths kept, [llength $pieces] split pieces,\
+        [llength $new_pins] new pins"
   foreach pin $old_pins {
     lassign $pin kind term
     $term disconnect
   }
-  if {![llength $new_pins]} {
-    incr trimmed
-    continue
-  }
 
-  # Kept wiring as one pin of the net
-  set bterm [odb::dbBTerm_create $net metal_kept_$branched]
+  # Kept wiring as one pin of the net. A net with nothing to route gets it
+  # too, because the router must see that wiring as metal of its own net.
+  set bterm [odb::dbBTerm_create $net metal_kept_$kept_pins]
+  incr kept_pins
   $bterm setIoType INOUT
   $bterm setSigType SIGNAL
   set bpin [odb::dbBPin_create $bterm]
@@ -415,7 +511,11 @@ foreach net $changed {
     }
   }
   $bpin setPlacementStatus PLACED
-  incr branched
+  if {[llength $new_pins]} {
+    incr branched
+  } else {
+    incr trimmed
+  }
 }
 close $keep
 puts "Changed nets: [llength $changed] ($routed_whole routed whole, $branched branched, $trimmed trimmed only)"

@@ -77,13 +77,21 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    # Plan lines: NET whole PATHS, or NET kept PATHS INDEX...
+    # Plan lines: NET whole PATHS, or NET kept PATHS INDEX... followed by
+    # NET piece STATEMENT for each kept shape of a split path
     plan = {}
+    pieces = {}
     with open(args.plan) as handle:
         for line in handle:
+            words = line.split(None, 2)
+            if not words:
+                continue
+            name = unescape(words[0])
+            if words[1] == "piece":
+                pieces.setdefault(name, []).append(words[2].strip())
+                continue
             words = line.split()
-            if words:
-                plan[unescape(words[0])] = (words[1], int(words[2]), [int(word) for word in words[3:]])
+            plan[name] = (words[1], int(words[2]), [int(word) for word in words[3:]])
 
     with open(args.patched) as handle:
         patched = handle.read().split("\n")
@@ -95,7 +103,7 @@ def main():
 
     # Replacements
     replaced = {}
-    print(f"{'Net':<60} {'Old':>5} {'Kept':>5} {'New':>5}")
+    print(f"{'Net':<60} {'Old':>5} {'Kept':>5} {'Split':>5} {'New':>5}")
     for name, (mode, paths, kept) in sorted(plan.items()):
         start, end = patched_entries[name]
         header, old = split_entry(patched[start:end])
@@ -103,9 +111,10 @@ def main():
             sys.exit(f"{name}: {len(old)} statements in the DEF, {paths} paths in the session")
         begin, finish = scratch_entries[name]
         new = split_entry(scratch[begin:finish])[1]
-        statements = [old[index] for index in kept] + new
+        split = pieces.get(name, [])
+        statements = [old[index] for index in kept] + split + new
         replaced[start] = (end, join_entry(header, statements))
-        print(f"{name:<60} {len(old):>5} {len(kept):>5} {len(new):>5}")
+        print(f"{name:<60} {len(old):>5} {len(kept):>5} {len(split):>5} {len(new):>5}")
 
     output = []
     index = 0
