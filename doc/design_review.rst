@@ -627,9 +627,13 @@ listed below.
      - The changed nets are routed in a scratch session from the DEF with
        every other net held as special wiring, on M2 to M4, and spliced
        back (``flow/metal_route.tcl``).
-     - Trial on the release 1.1 base (run record Metal-only route trial):
-       M1 and V4 to M9 equal to the base. The frozen check of each metal
-       revision in the release 1.2 run: not yet run.
+     - Trial on the release 1.1 base (run record Metal-only route trial): M1
+       and V4 to M9 equal to the base. The 800 MHz metal revision of the 1.2
+       run (run record Release 1.2): V4 to M9 equal to the base, but LVS found
+       three shorts left by the route's trim of the tie nets, and the frozen
+       check counted 33 new V1 vias on pins as changes of M1. The route was
+       then changed (commit 69d2d2b) and stops on one short that remains. Not
+       signed off.
    * - S3
      - A plain spare flop fails the scan replacement rule, a scan flop with
        SE tied fails the scan enable and coverage rules, and joining a
@@ -638,9 +642,10 @@ listed below.
      - Spare flops are SDFHx1 on ``clk`` and ``scan_en`` from insertion,
        stitched with the other flops, with only D tied.
      - The floorplan and scan check on the 1.2 placement (commit a791c41): 16
-       chains, no fault, no flop outside a chain, no spare off the tree. The
-       scan shift and the check on the final databases: release 1.2 run, not
-       yet run.
+       chains, no fault, no flop outside a chain, no spare off the tree. On the
+       base's final database of the 1.2 run: the check 29 of 29 and the shift
+       simulation 17 of 17 through all 16 chains. The metal revisions' final
+       databases: not yet checked.
    * - S4
      - The first cell list could not build the class-7 sizing case (AND3,
        AO22, OR2, XOR2 and a multiplexer per selector; the kit has no
@@ -655,7 +660,7 @@ listed below.
        differently for a ``max_residence`` of 0.
      - medium
      - ``torne_ats_900-metal`` makes the same change on the speed grade.
-     - The sign-off of ``torne_ats_900-metal``: release 1.2 run, not yet run.
+     - The sign-off of ``torne_ats_900-metal``: not yet run.
    * - R1
      - A changed net rerouted whole on M2 to M4 loses any base wiring on M1
        or on M5 and above, such as a long field or term net between the
@@ -664,9 +669,10 @@ listed below.
      - Signals route from M2 up. Each changed net keeps its base wiring
        less the dead ends to pins that it lost, and only its new pins are
        routed. The route stops if a removed piece reaches V4 or above.
-     - Trial on the release 1.1 base: two of the four swapped gates had
-       inputs with wiring on M5 and above, and V4 to M9 stayed equal.
-       The frozen check of each metal revision: release 1.2 run, not yet run.
+     - Trial on the release 1.1 base: two of the four swapped gates had inputs
+       with wiring on M5 and above, and V4 to M9 stayed equal. On the 800 MHz
+       metal revision of the 1.2 run V4 to M9 stayed equal too, and 17 nets
+       kept their wiring and gained a branch.
    * - R2
      - The residence change lands in the parameter stage, where only the
        grid has spares, about 20 cells on the late sum bits.
@@ -717,7 +723,7 @@ listed below.
      - ``base_layers`` holds every cell in its place, macros included. The
        chains are held by the floorplan and scan check and the scan shift
        on each metal revision's final database.
-     - Release 1.2 run, not yet run.
+     - Not yet run on a metal revision.
    * - R8
      - The interface specification, which the bench is written from, did
        not give the rule of the metal revisions.
@@ -760,13 +766,17 @@ below, with the run that covers each fix.
      - medium
      - Before a release make starts, the pending list holds only items that
        fail on its inputs.
-     - Release 1.2 run, not yet run.
+     - No pending row stood before the 1.2 base's sign-off, which passed
+       in its own make. The release make of all configurations has not
+       run yet.
    * - H3
      - The class-7 stage's hold repair branch had never run.
      - medium
      - The hold threshold can be raised for a test run
        (``ECO_HOLD_THRESHOLD``), with the repair margin counted above it.
-     - The branch run on a scratch copy: not yet run.
+     - The resume entry (``ECO_RESUME``) on the release 1.1 class-7
+       database passed straight through the check at +9.4 and +6.9 ps
+       (SS and FF). The branch itself has not run.
    * - H4
      - The shift constraints found scan flops by the ``SDF*`` name prefix,
        and skipped the case setting silently when none was found.
@@ -787,4 +797,5 @@ below, with the run that covers each fix.
      - The tree stage on the 1.1 input: INVx2, 83.3 ps of slew, +156.3 ps
        at that stage. The 1.2 base at the global route stage (commit 225fa75):
        func SS +116.4 ps, against +73.5 ps in release 1.1, and the 900 MHz
-       grade +111.4 ps against +4.8 ps.
+       grade +111.4 ps against +4.8 ps. The 1.2 base's sign-off (commit
+       09ffb82): ``rel1_valid`` +168.2 ps at SS.

@@ -63,9 +63,11 @@ sign-off figures are listed below.
 SIGNOFF PASS with 28 checks passed and renewed the base rows of
 ``runs/signoff.csv``. Its own checks stopped at the floorplan check of the
 final database, whose spare share counted the fill cells (0.28% of 454,960
-cells). Commit 8b1642a counts standard cells only, and the check then passed
-29 of 29 on the same database (2.28% of 55,021 cells, utilization 58.6% with
-the spares and 58.2% without).
+cells). Commit 8b1642a counts standard cells only, and on the same database
+the check then passed 29 of 29 (2.28% of 55,021 cells, utilization 58.6%
+with the spares and 58.2% without), the four-state check and its
+counter-test passed, the clock report gave the figures below, and the shift
+simulation passed 17 of 17 checks through all 16 chains.
 
 .. table:: Base revision, release 1.1 and release 1.2
 
@@ -138,3 +140,44 @@ pins that left the tie net. Every new
 connection to a cell pin needs a V1 via, whose enclosure lies on M1, and
 the frozen check counts each such via as a change of M1. The revision is
 not signed off.
+
+The metal route was changed after this run (commit 69d2d2b). On a copy of
+the revision's patched DEF the trim found two faults. Overlapping M2 stubs
+over pins that left a tie net counted as each other's branch and were kept,
+and the tie nets, which only lost pins, were absent from the route session,
+so the router drew new wiring over their kept M2. With both fixed, the
+router reports one short on that DEF::
+
+   violation type: Short
+     srcs: net:metal_residence_0 net:spare_grid_1_2_low_2
+     bbox = (65.4790, 82.6560) - (65.5430, 82.6740) on Layer M2
+
+The M2 run of that tie net is its only link between two clusters of its
+pins, and it passes over the output pin of the inverter that the plan took
+for ``metal_residence_0``. The route now stops there, so the revision was
+not rebuilt in this run. Either the plan must avoid spares whose pins lie
+under kept tie wiring, or the route must give such wiring back to the
+router.
+
+The layer comparison of the revision of this run against the base
+(``scripts/mask_diff.py``) found M1 changed in 16 polygons (0.0031 um2),
+V1 in 53, M2 in 297 (2.62 um2), and V2, M3, V3 and M4, with V4 and above
+equal to the base. So the new V1 vias on cell pins change the M1 mask
+itself slightly, where their enclosures reach past the pin shapes, as well
+as the frozen check's count of wiring on M1.
+
+Speed grade
+===========
+
+The speed grade was built on commit 225fa75 to its global route and moved
+to af4c300 before its trial route, across commits that changed no input of
+its remaining stages. Its global route gave func SS +111.4 ps, against
++4.8 ps in release 1.1, with the tree stage's setup margin.
+
+What was not run
+================
+
+The class-7 revision was not rebuilt on the 1.2 base, and its stage's hold
+repair branch (design review, H3) has not run. The metal-only revisions
+are not signed off. No release 1.2 run has used ``--release``, and
+``make handoff`` has not been run on the 1.2 databases.
