@@ -476,6 +476,21 @@ foreach net $changed {
     }
     lassign [trim_plan $net $paths $lost_pins] kept pieces old_pins new_pins kept_boxes
     odb::dbWire_destroy $wire
+
+    # A net that only lost pins, such as a spare tie net, is routed again
+    # from its pins, because its kept wiring can lie over a spare pin that
+    # a new net must reach. Its old wiring must lie below V4.
+    if {![llength $new_pins]} {
+      foreach path $paths {
+        foreach box [path_boxes $path] {
+          if {[lindex $box 0] in $held_layers} {
+            error "$name: wiring on [lindex $box 0] of a net that only lost pins"
+          }
+        }
+      }
+      set kept {}
+      set pieces {}
+    }
   }
 
   if {![llength $kept] && ![llength $pieces]} {
