@@ -154,10 +154,29 @@ router reports one short on that DEF::
 
 The M2 run of that tie net is its only link between two clusters of its
 pins, and it passes over the output pin of the inverter that the plan took
-for ``metal_residence_0``. The route now stops there, so the revision was
-not rebuilt in this run. Either the plan must avoid spares whose pins lie
-under kept tie wiring, or the route must give such wiring back to the
-router.
+for ``metal_residence_0``. Commit fd98a72 therefore routes a net that only
+lost pins again from its pins, on M2 to M4, and stops if such a net had
+wiring on V4 or above. On the same patched DEF the route then gave 23 nets
+routed from their pins and 17 branched, with no router marker, in about
+5 min. The revision written from it in a scratch copy (its final stage
+and GDS as ``make eco-metal`` writes them, and sign-off with ``--only``)
+gave the results below::
+
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  frozen       16 of 17 items passed
+     fail layer/M1: 32 changes: _36976_ (VIA12 new at 69.309 82.773), ...
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+
+The layer comparison against the base gave M1 43 polygons (0.0081 um2),
+V1 165, M2 409 (3.11 um2), V2 726, M3 459, V3 230 and M4 116, with V4 and
+above equal. The frozen item on M1 is now the revision's only known miss.
+Each new connection to a cell pin takes a V1 via whose M1 enclosure reaches
+a little past the pin, so a metal-only change through cell pins changes M1
+by construction. It stands in ``signoff/pending`` after this first
+attempt. The full sign-off of the rebuilt revision (``make eco-metal`` and
+``make signoff-metal`` on one commit) has not run.
 
 The layer comparison of the revision of this run against the base
 (``scripts/mask_diff.py``) found M1 changed in 16 polygons (0.0031 um2),

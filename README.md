@@ -34,7 +34,7 @@ Release 1.0 and Release 1.1 give each run and end with what was not checked.
 | `torne_ats_900` | 900 MHz | signed off | SIGNOFF PASS, 29 checks (30 with `--release`) | 1.1, d0ba069 | d0ba069, speed grade release 1.1 run |
 
 The project's own checks passed on every final database of release 1.1.
-No item is pending, so `signoff/pending` is absent.
+No item of release 1.1 is pending.
 
 Release 1.2 adds spare cells to the base layout of both grades and the
 metal-only revisions `torne_ats-metal` and `torne_ats_900-metal`, which give
@@ -46,7 +46,7 @@ release 1.1 figures until release 1.2 is signed off in full.
 | Configuration | Release 1.2 state | Run |
 |---|---|---|
 | `torne_ats` | SIGNOFF PASS, 28 checks, with `--record`; own checks passed (floorplan 29 of 29, clock report) | 225fa75 run, 09ffb82 sign-off |
-| `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; sign-off FAIL on LVS (3 shorts left by the route's trim of the tie nets) and on frozen M1 (33 new V1 vias on pins), not signed off | 225fa75 base, af4c300 ECO stage, 09ffb82 sign-off |
+| `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; first route left 3 shorts; with the route of fd98a72 (scratch copy) LVS 7 of 7, equiv and slack pass, frozen M1 fails on 32 new V1 vias (pending); not signed off | 225fa75 base, af4c300 and fd98a72 ECO route |
 | `torne_ats-eco` | class-7 stage not yet run on the 1.2 base | |
 | `torne_ats_900` | ECO stage running | 225fa75 run, af4c300 from the trial route on |
 | `torne_ats_900-metal` | not yet run | |
