@@ -628,12 +628,12 @@ listed below.
        every other net held as special wiring, on M2 to M4, and spliced
        back (``flow/metal_route.tcl``).
      - Trial on the release 1.1 base (run record Metal-only route trial): M1
-       and V4 to M9 equal to the base. The 800 MHz metal revision of the 1.2
-       run (run record Release 1.2): V4 to M9 equal to the base, but LVS found
-       three shorts left by the route's trim of the tie nets, and the frozen
-       check counted 33 new V1 vias on pins as changes of M1. The route was
-       then changed (commit 69d2d2b) and stops on one short that remains. Not
-       signed off.
+       and V4 to M9 equal to the base. On the 800 MHz metal revision of the 1.2
+       run the first route left three shorts. With the route of commit fd98a72
+       the revision passed LVS 7 of 7, equiv and slack, and V4 to M9 stayed
+       equal, but the frozen check counts 32 new V1 vias on cell pins as
+       changes of M1, and the M1 mask differs in 43 polygons (run record
+       Release 1.2). Pending, not signed off.
    * - S3
      - A plain spare flop fails the scan replacement rule, a scan flop with
        SE tied fails the scan enable and coverage rules, and joining a
