@@ -1353,3 +1353,59 @@ revisions (section 10):
   (standard deviation 0.49 ps), and by -9.35 ps at worst over all 20,695 at
   FF (functional mode). No untouched endpoint is below zero on the final
   route; 31 at FF are below 8 ps.
+
+13 Metal-only revisions
+=======================
+
+The metal-only revisions ``torne_ats-metal`` and ``torne_ats_900-metal``
+change one rule of the shaper update on the 800 MHz base and on the speed
+grade. A ``max_residence`` of 0 selects a residence limit of 2^29 ns instead
+of 0 (Torne-ATS specification, section 9.6, and interface specification,
+sections 2.3 and 3.2). Every other rule and every cycle at the ports are
+those of the grade. Software that never writes a field of 0 sees no
+difference.
+
+Each revision is made from its grade's final database by reconnecting spare
+cells and tie nets only (specification section 10.5, ECO plan of the
+metal-only residence change). No cell is added, removed, resized or moved,
+and the wiring of M1 and of V4 to M9 is the grade's, so only the masks from
+V1 to M4 change. The outline, pins, supply pins, macro places, clock tree,
+scan chains and port budgets of the grade hold for its metal revision.
+``make eco-metal`` and ``make eco-metal-900`` build the revisions under
+``build/metal/flow`` and ``build/metal_900/flow``, ``make signoff-metal`` and
+``make signoff-900-metal`` sign them off, and ``make handoff`` writes their
+views under ``build/handoff/torne_ats-metal/`` and
+``build/handoff/torne_ats_900-metal/``.
+
+Neither revision is signed off in this release run. The 800 MHz revision
+was made from the 1.2 base and checked in a scratch copy with the route of
+commit fd98a72: LVS, equivalence with the patched RTL's synthesis and
+timing passed, and the frozen check failed only on M1 (run record Release
+1.2). The figures of that revision are listed below.
+
+.. table:: The 800 MHz metal-only revision against its base
+
+   ================================= ===================================
+   Figure                            Value
+   ================================= ===================================
+   Spare cells used                  15 (AND2 2, AND3 5, INV 1, NAND2 1,
+                                     NOR2 3, XNOR2 1, XOR2 2)
+   Cells added, removed, resized,    0
+   moved
+   Nets rerouted                     40 (15 new, 13 field bits, the
+                                     reset, 3 old D nets, 8 tie nets)
+   Masks that differ                 M1 (43 polygons, 0.008 um2), V1, M2,
+                                     V2, M3, V3, M4
+   Masks equal to the base           V4, M5, V5, M6, V6, M7, V7, M8, V8,
+                                     M9 and every base layer
+   Setup at SS, changed registers    +274.3 to +302.9 ps
+   Hold at FF, changed registers     +47.5 to +75.3 ps
+   Shaper loop at SS                 +273.0 ps, as in the base
+   ================================= ===================================
+
+The M1 differences are the enclosures of the new V1 vias where they reach
+past the cells' M1 pins, so the M1 mask of a metal-only revision is not
+that of its base, and a chip that fixes M1 with the base layers cannot take
+this change as it stands. The timing figures of the changed registers come
+from the revision of the first route, whose wiring of those nets differs
+from the checked one.
