@@ -191,7 +191,32 @@ Speed grade
 The speed grade was built on commit 225fa75 to its global route and moved
 to af4c300 before its trial route, across commits that changed no input of
 its remaining stages. Its global route gave func SS +111.4 ps, against
-+4.8 ps in release 1.1, with the tree stage's setup margin.
++4.8 ps in release 1.1, with the tree stage's setup margin. The trial route
+took 30.3 min and the ECO stage 64.0 min. Two sign-offs beside other runs
+were stopped for want of memory. ``signoff run signoff/torne_ats_900.toml
+-j 6 --record`` on commit 196d703 then gave SIGNOFF PASS with 29 checks
+passed, and renewed the speed grade's rows of ``runs/signoff.csv``.
+
+.. table:: Speed grade, release 1.1 and release 1.2
+
+   ================================== =============== ===============
+   Figure                             Release 1.1     Release 1.2
+   ================================== =============== ===============
+   Setup, func SS                     +47.0 ps        +146.0 ps
+   Setup, shift SS                    -               +867.1 ps
+   Hold at SS, TT, FF                 +16.5, +12.2,   +8.6, +12.5,
+                                      +6.2 ps         +4.0 ps
+   Port skew, clk, SS                 -               24.2 ps
+   Clock pin slew at TT (limit 60)    -               34.4 ps
+   IR drop, worse rail (estimate)     2.37%           2.37%
+   Power, workload at TT (estimate)   125.8 mW        126.5 mW
+   Cell area                          8,707.1 um2     8,883.5 um2
+   Wire length                        412,570 um      416,407 um
+   ================================== =============== ===============
+
+The tree stage's margin moved the speed grade's worst setup by about
+100 ps, for 176 um2 more cells and 0.6 mW. Hold at FF is 2.2 ps lower, on
+a ring memory's enable input.
 
 What was not run
 ================

@@ -44,16 +44,16 @@ torne_ats_900,bench_enqueue_latency_cycles,8
 torne_ats_900,bench_release_latency_cycles,8
 torne_ats_900,bench_workload_end_ns,10211
 torne_ats_900,bench_workload_start_ns,5763
-torne_ats_900,cell_area_um2,8707.06
+torne_ats_900,cell_area_um2,8883.51
 torne_ats_900,core_area_um2,31953.4
 torne_ats_900,die_area_um2,33548.1
 torne_ats_900,excepted_endpoints,612
 torne_ats_900,exceptions,16
-torne_ats_900,hold_slack_ns,0.006184
+torne_ats_900,hold_slack_ns,0.003976
 torne_ats_900,max_delays_ns,1.111
 torne_ats_900,period_ns,1.111
-torne_ats_900,power_mw,125.844
-torne_ats_900,setup_slack_ns,0.047002
+torne_ats_900,power_mw,126.465
+torne_ats_900,setup_slack_ns,0.145978
 torne_ats_900,synth_cells,52702
-torne_ats_900,timed_endpoints,43291
-torne_ats_900,wire_length_um,412570
+torne_ats_900,timed_endpoints,43361
+torne_ats_900,wire_length_um,416407
