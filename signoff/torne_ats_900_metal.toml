@@ -42,10 +42,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Placeholder of 0 until the metal ECO plan gives its count of changed nets
+# The ECO plan reconnects 39 nets on the speed grade's 1.2 base: 14 new
+# ones and 25 existing ones, eight of them tie nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 39
 
 # ------------------------------------------------------------------------------
 # Modes
