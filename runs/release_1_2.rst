@@ -214,6 +214,9 @@ passed, and renewed the speed grade's rows of ``runs/signoff.csv``.
    Wire length                        412,570 um      416,407 um
    ================================== =============== ===============
 
+The project's own checks passed on the speed grade's final database: the
+four-state check and its counter-test, the floorplan and scan check, the
+clock report and the shift simulation (17 of 17 through all 16 chains).
 The tree stage's margin moved the speed grade's worst setup by about
 100 ps, for 176 um2 more cells and 0.6 mW. Hold at FF is 2.2 ps lower, on
 a ring memory's enable input.
