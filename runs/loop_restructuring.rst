@@ -270,6 +270,27 @@ release commit") gave:
 The loop path keeps 184.8 ps at SS, within 1 ps of the run of commit
 49ca5c9, and the worst path into the loop 91.9 ps.
 
+Release 1.2 and the metal-only revisions
+----------------------------------------
+
+``make loop-routed`` on the final databases of the release 1.2 runs gave
+the figures below, each grade beside its metal-only revision. The metal
+change lies in the parameter stage, and the loop's cells and wires are
+those of the grade, so each pair reads the same to the tenth of a ps. The
+800 MHz metal revision measured is that of the first route of the run
+(record Release 1.2), whose changed nets lie outside the loop.
+
+.. table:: Loop slack at SS, release 1.2
+
+   ============================== ================= ==================
+   Database                       Loop path (ps)    Worst into the loop
+   ============================== ================= ==================
+   ``torne_ats``, 225fa75 run      +273.0            +193.2
+   ``torne_ats-metal``             +273.0            +193.2
+   ``torne_ats_900``, 225fa75 run  +188.3            +146.0
+   ``torne_ats_900-metal``         +188.3            +146.0
+   ============================== ================= ==================
+
 8 Not checked
 =============
 
