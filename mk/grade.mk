@@ -60,7 +60,7 @@ signoff-900: final-900
 	$(GRADE_MAKE) scan-check DB=$(GRADE_BUILD)/6_final.odb SCAN_BUILD=build/scan_900 && \
 	exit $$verdict
 
-signoff-900-metal: eco-metal-900
+signoff-900-metal: eco-metal-900 metal-900-source
 	$(SIGNOFF) run signoff/torne_ats_900_metal.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats_900-metal; \
 	verdict=$$?; \
 	$(MAKE) xcheck xcheck-selftest XCHECK_DESIGN=$(METAL_BUILD)/design.json CHECK_BUILD=build/checks_metal && \
