@@ -221,10 +221,48 @@ The tree stage's margin moved the speed grade's worst setup by about
 100 ps, for 176 um2 more cells and 0.6 mW. Hold at FF is 2.2 ps lower, on
 a ring memory's enable input.
 
+Metal-only revision of the speed grade
+======================================
+
+``make eco-metal-900`` ran on the speed grade's final database on commit
+1477561, with the route of fd98a72. A first run of the stage on commit
+196d703 kept the synthesis comparison (11,867 of 11,870 points equal, the
+same three registers) and was stopped before its route, so that the stage
+ran again with the new route and took the kept comparison. The plan used 14
+spares (AND2 2, AND3 5, NAND2 1, NOR2 3, XNOR2 1, XOR2 2), with no inverter
+because the reset net found carries the other polarity, and reconnected 39
+nets, eight of them tie nets. No cell was added, removed, resized or moved,
+and the route of the 39 nets left no marker.
+
+.. table:: Changed registers of torne_ats_900-metal
+
+   ================================ ========== =========
+   Register                         SS setup   FF hold
+   ================================ ========== =========
+   ``u_param.limit_rows[29]_reg/D`` +173.1 ps  +65.8 ps
+   ``u_param.limit_rows[30]_reg/D`` +150.8 ps  +50.1 ps
+   ``u_param.limit_rows[31]_reg/D`` +138.6 ps  +61.8 ps
+   ================================ ========== =========
+
+The layer comparison against the speed grade gave M1 49 polygons
+(0.0092 um2), V1 149, M2 451, V2 802, M3 505, V3 249 and M4 125, with V4 and
+above equal, the same pattern as at 800 MHz.
+
+A first sign-off failed at once in every check that reads the design,
+because ``build/metal_900/design.json`` had not been written (commit fa5be65
+makes ``signoff-900-metal`` build it).
+
 What was not run
 ================
 
 The class-7 revision was not rebuilt on the 1.2 base, and its stage's hold
 repair branch (design review, H3) has not run. The metal-only revisions
-are not signed off. No release 1.2 run has used ``--release``, and
-``make handoff`` has not been run on the 1.2 databases.
+are not signed off: the 800 MHz one was checked only in a scratch copy with
+``--only``, and ``make eco-metal`` has not run again with the new route.
+Their project checks (four-state check on the patched RTL, floorplan and
+scan check, clock report, shift) have not run on their final databases. No
+release 1.2 run has used ``--release``, ``make handoff`` has not been run
+on the 1.2 databases, and ``make measure-<revision>`` has not been run.
+The base's clock pin slew (57.8 ps against 60 ps) and register skew
+(59.9 ps against 62.5 ps) rose against release 1.1, and their cause was not
+traced.
