@@ -76,6 +76,10 @@ runs that decided something are listed after the table.
    800 1.2 run 2 ECO stage   af4c300  ECO route      +168.1    0         +5.6      0                 0      -
    800 1.2 run 2 sign-off    09ffb82  final          +168.1    0         +5.6      0                 0      8,809
    800 1.2 metal ECO         af4c300  metal route    -         -         -         -                 0      -
+   800 1.2 metal route fix   fd98a72+ metal route    -         -         -         -                 0      -
+   900 1.2 run 2 grt         225fa75  global route   +111.4    0         -14.6     0                 -      -
+   900 1.2 run 2 sign-off    196d703  final          +146.0    0         +4.0      0                 0      8,884
+   900 1.2 metal ECO         1477561  metal route    -         -         -         -                 0      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 The RTL is frozen from commit 36f6284 on, with the changes of the second
