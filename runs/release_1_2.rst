@@ -250,7 +250,11 @@ above equal, the same pattern as at 800 MHz.
 
 A first sign-off failed at once in every check that reads the design,
 because ``build/metal_900/design.json`` had not been written (commit fa5be65
-makes ``signoff-900-metal`` build it).
+makes ``signoff-900-metal`` build it). The second, with 12 jobs beside a CI
+run, was stopped at 07:43 UTC by the memory guard that stopped sign-off
+runs when less than 1.5 GB was left, and the CI run with it. A guard of
+this kind protected the routes of this run, and it stopped five runs in
+all.
 
 What was not run
 ================
