@@ -254,7 +254,15 @@ makes ``signoff-900-metal`` build it). The second, with 12 jobs beside a CI
 run, was stopped at 07:43 UTC by the memory guard that stopped sign-off
 runs when less than 1.5 GB was left, and the CI run with it. A guard of
 this kind protected the routes of this run, and it stopped five runs in
-all.
+all. A third sign-off with ``--only`` on commit 41ec37f gave::
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  frozen       16 of 17 items passed
+     fail layer/M1: 32 changes: _36977_ (VIA12 new at 69.579 82.503), ...
+   PASS  lvs          7 of 7 items passed
+
+The frozen item on M1 stands in ``signoff/pending`` for this revision too.
+The full sign-off of the revision has not run.
 
 What was not run
 ================

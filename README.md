@@ -49,7 +49,7 @@ release 1.1 figures until release 1.2 is signed off in full.
 | `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; first route left 3 shorts; with the route of fd98a72 (scratch copy) LVS 7 of 7, equiv and slack pass, frozen M1 fails on 32 new V1 vias (pending); not signed off | 225fa75 base, af4c300 and fd98a72 ECO route |
 | `torne_ats-eco` | class-7 stage not yet run on the 1.2 base | |
 | `torne_ats_900` | SIGNOFF PASS, 29 checks, with `--record`: setup +146.0 ps at func SS (1.1: +47.0 ps), hold +4.0 ps at FF; own checks passed (four-state, floorplan, clock report, shift 17 of 17) | 225fa75 run, af4c300 from the trial route on, 196d703 sign-off |
-| `torne_ats_900-metal` | built: 0 cells added, removed, resized or moved, 39 nets rerouted, no router marker; sign-off running | 196d703 comparison, 1477561 ECO stage |
+| `torne_ats_900-metal` | built: 0 cells added, removed, resized or moved, 39 nets rerouted, no router marker; sign-off with `--only`: LVS 7 of 7 and equiv pass, frozen M1 fails on 32 new V1 vias (pending); not signed off | 196d703 comparison, 1477561 ECO stage |
 
 ## 2 Targets and measured results
 
