@@ -660,7 +660,9 @@ listed below.
        differently for a ``max_residence`` of 0.
      - medium
      - ``torne_ats_900-metal`` makes the same change on the speed grade.
-     - The sign-off of ``torne_ats_900-metal``: not yet run.
+     - ``torne_ats_900-metal`` built on the 1.2 speed grade; its sign-off
+       with ``--only`` passed LVS and equiv and failed frozen M1 only, as
+       the 800 MHz revision does. The full sign-off has not run.
    * - R1
      - A changed net rerouted whole on M2 to M4 loses any base wiring on M1
        or on M5 and above, such as a long field or term net between the
