@@ -261,8 +261,12 @@ all. A third sign-off with ``--only`` on commit 41ec37f gave::
      fail layer/M1: 32 changes: _36977_ (VIA12 new at 69.579 82.503), ...
    PASS  lvs          7 of 7 items passed
 
-The frozen item on M1 stands in ``signoff/pending`` for this revision too.
-The full sign-off of the revision has not run.
+The same run passed slack 36 of 36 (func SS +138.6 ps, hold +4.0 ps at
+FF) and five of the nine goals: cells added, removed, resized and moved
+all 0 and at most 39 rerouted nets. The other four goals failed only
+because their figures come from checks that ``--only`` left out (bench and
+outline). The frozen item on M1 stands in ``signoff/pending`` for this
+revision too. The full sign-off of the revision has not run.
 
 What was not run
 ================
