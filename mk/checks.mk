@@ -99,9 +99,11 @@ signoff-base: final views
 	$(MAKE) scan-check DB=build/flow/6_final.odb && \
 	exit $$verdict
 
-signoff-eco: eco-tc7
+# The class-7 revision's four-state check runs on its patched RTL.
+signoff-eco: eco-tc7 eco-source
 	$(SIGNOFF) run signoff/torne_ats_eco.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/torne_ats-eco; \
 	verdict=$$?; \
+	$(MAKE) xcheck xcheck-selftest XCHECK_DESIGN=$(ECO_BUILD)/design.json CHECK_BUILD=build/checks_eco && \
 	CHECK_DB=$(ECO_FLOW)/6_final.odb $(MAKE) check-floorplan && \
 	$(MAKE) scan-check DB=$(ECO_FLOW)/6_final.odb SCAN_BUILD=build/scan_eco && \
 	exit $$verdict

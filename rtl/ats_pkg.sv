@@ -41,6 +41,12 @@ package ats_pkg;
   localparam int LENGTH_BITS  = 14;
   localparam int PRIO_BITS    = 3;
 
+  // Age at which the scrub treats a bucket or group time as stale, and the age
+  // of the value that it writes in its place. L stays below 2^28 - 2^14 ns, so
+  // a time this old plus L lies before every arrival that lags time_now by
+  // less than 2^30 ns - F (specification, section 4.3).
+  localparam logic [TIME_BITS-1:0] CLAMP_AGE = TIME_BITS'(2 ** 30 + 2 ** 28 - 2 ** 14);
+
   // ---------------------------------------------------------------------------
   // Descriptor, low bits first: shaper, ingress, priority, egress, pointer,
   // length, arrival

@@ -132,12 +132,13 @@ module ats_shaper_update
   assign loop_active  = loop_stage.update | loop_stage.scrub;
   assign write_active = write_stage.update | write_stage.scrub;
 
-  // Clamp for scrub and initialization
+  // Stale threshold and clamp value of the scrub, and initial value after a
+  // core reset
   always_ff @(posedge clk) begin
     if (reset) begin
       clamp_time <= '0;
     end else begin
-      clamp_time <= time_west - TIME_BITS'(2 ** 30);
+      clamp_time <= time_west - CLAMP_AGE;
     end
   end
 
