@@ -112,8 +112,12 @@ module ats_shaper_loop
   assign group_after_arrival = ~group_minus_arrival[SIGN];
   assign candidate_latest    = ~candidate_minus_arrival[SIGN] & ~candidate_minus_group[SIGN];
   assign check_pass          = ~group_headroom[SIGN] & ~bucket_headroom[SIGN];
-  assign bucket_stale        = bucket_age[SIGN];
-  assign group_stale         = group_age[SIGN];
+
+  // Stale only for an age between -2^30 and 0 ns. A time ahead of the clamp
+  // value can lead it by more than 2^31 ns, while a stale one lags it by less
+  // than one sweep of the scrub.
+  assign bucket_stale        = bucket_age[SIGN] & bucket_age[SIGN-1];
+  assign group_stale         = group_age[SIGN] & group_age[SIGN-1];
 
   // ---------------------------------------------------------------------------
   // Three-way maxima

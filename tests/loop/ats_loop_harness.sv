@@ -133,7 +133,7 @@ module ats_loop_harness
       raw_residence <= lookup_residence;
       bucket_memory <= bucket_read_data;
       group_memory  <= group_read_data;
-      clamp_time    <= time_now - TIME_BITS'(2 ** 30);
+      clamp_time    <= time_now - CLAMP_AGE;
     end
   end
 

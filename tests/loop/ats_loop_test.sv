@@ -14,7 +14,7 @@ module ats_loop_test;
   localparam int     HISTORY       = 8;
   localparam int     DRAIN         = 4;
   localparam int     EDGE_KINDS    = 14;
-  localparam longint WINDOW        = 64'sd1 << 30;
+  localparam longint WINDOW        = longint'(CLAMP_AGE);
   localparam longint SWEEP_LAG     = 64'sd1 << 27;
   localparam longint SIGNED_RANGE  = 64'sd1 << 31;
   localparam longint TIME_MASK     = (64'sd1 << 32) - 1;

@@ -122,8 +122,8 @@ module ats_shaper_loop_standard
 
   assign bucket_age   = bucket - clamp_time;
   assign group_age    = group - clamp_time;
-  assign bucket_stale = bucket_age[SIGN];
-  assign group_stale  = group_age[SIGN];
+  assign bucket_stale = bucket_age[SIGN] & bucket_age[SIGN-1];
+  assign group_stale  = group_age[SIGN] & group_age[SIGN-1];
 
   // ---------------------------------------------------------------------------
   // Next state
