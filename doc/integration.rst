@@ -232,8 +232,8 @@ synchronously. Each clock must therefore run while its reset is asserted, and
 a reset pin must stay low for at least two rising edges of its clock. The
 cycles in which each domain enters and leaves reset, and what a core reset
 alone and a ring reset alone do at the ports, are defined in the Torne-ATS
-interface specification, section 7. The pin-to-synchronizer path of each
-reset is held to 1.25 ns inside the block.
+interface specification, section 7. In the functional mode the
+pin-to-synchronizer path of each reset is held to 1.25 ns inside the block.
 
 The switch must observe the following rules:
 
@@ -606,9 +606,10 @@ chain of the base revision's final netlist (``make scan-check``) passed 17 of
 In the shift mode the scan inputs are timed for data launched up to 2 ns
 after the clock edge, and the scan outputs for data sampled up to 2 ns before
 the next edge. The ring outputs are timed with 500 ps of output delay on
-``ring_clk`` in that mode, because the bypassed ring reset reaches them
-within its 1.25 ns bound. The capture cycle, with ``scan_en`` at 0 and
-``scan_mode`` at 1, is not one of the signed-off modes.
+``ring_clk`` in that mode, because the bypassed ring reset reaches them.
+Both reset pins are timed there as tester inputs with 500 ps of input delay.
+The capture cycle, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not one
+of the signed-off modes.
 
 10 Hand-off views
 =================
@@ -886,10 +887,10 @@ instead of ``scan_en``, so the clock passes every gate and ``scan_en`` is
 timed at each gate's test enable. ``scripts/mode_clocks.tcl`` finds every
 register clocked in the shift mode, and the readback above finds no
 unconstrained endpoint. The reset pins are timed in the shift mode as tester
-inputs in the 0.5 ns window of the other tester inputs, since ``scan_mode``
-bypasses the synchronizers; the flow's hold repair sees the hold check of
-``rst_n`` to ``u_core_reset.stage0_q_reg/D`` in its shift scenes (it read
--24.7 ps on the release 1.0 databases before that repair).
+inputs with 500 ps of input delay, like the descriptor inputs, since
+``scan_mode`` bypasses the synchronizers; the flow's hold repair sees the hold
+check of ``rst_n`` to ``u_core_reset.stage0_q_reg/D`` in its shift scenes (it
+read -24.7 ps on the release 1.0 databases before that repair).
 
 11 Functional ECO revision
 ==========================

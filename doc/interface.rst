@@ -171,7 +171,9 @@ asynchronous traffic shaping:
    *B* + *F*, or *B* + *L* + (*ET* - *B* - *F*) otherwise.
 6. The frame goes to queue *q* = *P.queue* of its egress port. If
    that queue already holds 65 frames, the frame is dropped. The state changes
-   of step 5 stand in this case.
+   of step 5 stand in this case. Frames moved out of the queue up to cycle
+   *i* + 3 count as gone, where *i* is the cycle in which the issue stage
+   takes the descriptor (*a* + 1 unless it is held back, section 5).
 
 These results equal the standard's exactly under three conditions: *L* and
 *F* are below 2^30 ns, every arrival time lags ``time_now`` by less than
@@ -242,7 +244,9 @@ ahead of the other eligible heads of its port (section 10). The base revision
 A head whose rounded eligibility time is more than 2^30 ns before the time at
 its visit is clamped to that time minus 2^30 ns, and so are ring entries in
 idle ring cycles. This keeps frames that egress holds back for seconds
-eligible and in order across the wrap of the 32-bit time.
+eligible and in order across the wrap of the 32-bit time. This holds while
+``time_now`` never steps back and advances by less than 2^30 ns during one
+scrub sweep of a ring, which takes at least 4,096 cycles.
 
 The next frame of a released queue is loaded into its head register before the
 port's next visit. A frame that reaches an empty queue is written straight into
@@ -264,8 +268,9 @@ meaning while ``relg_valid`` is low.
 
 The cycle counts below hold when the issue stage does not hold the descriptor
 back. It holds a descriptor while the ring of its egress port pair has no
-write credit, and for one cycle when a configuration access or a forced scrub
-takes the issue slot.
+write credit, and for one cycle when a SHAPER read or write that is carried
+out (status 0x00), or a forced scrub, takes the issue slot. Other register
+accesses take no slot.
 
 .. table:: Latencies
 
@@ -291,8 +296,8 @@ A frame is never released before its eligibility time. In cycle *c* with
 or after the frame's eligibility time.
 
 The unit accepts one descriptor per cycle for as long as no ring receives more
-than one descriptor in two cycles on average. Each ring serves an egress port
-pair (ports 2\ *r* and 2\ *r* + 1).
+than one descriptor in any two consecutive cycles. Each ring serves an egress
+port pair (ports 2\ *r* and 2\ *r* + 1).
 
 6 Register ring
 ===============

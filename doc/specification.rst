@@ -78,9 +78,10 @@ are ``func`` and ``shift``, with the clock periods listed below.
 
 Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
 fast corners, with 5% on-chip variation, 38 ps of setup uncertainty and 10 ps
-of hold uncertainty on both clocks. Paths between the two clocks and from a
-reset pin to its synchronizer are held to a maximum delay of 1.25 ns. In
-``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1.
+of hold uncertainty on both clocks. Paths between the two clocks are held to
+a maximum delay of 1.25 ns, and so are the paths from a reset pin to its
+synchronizer in ``func``. In ``func`` both ``scan_en`` and ``scan_mode`` are
+0. In ``shift`` both are 1.
 
 2.2 Resets
 ----------
@@ -705,8 +706,8 @@ reached after the head was written, is counted below.
    total                                                     8
    ========================================================= ==========
 
-With the head written last, the visit follows within four cycles and
-``relg_valid`` within six. The limit is 9 cycles, which leaves one cycle in
+With the head written last, the visit follows within five cycles and
+``relg_valid`` within seven. The limit is 9 cycles, which leaves one cycle in
 hand.
 
 7 Memories
@@ -926,7 +927,7 @@ A class-7 frame written straight into an empty head competes from the visit in
 cycle *i* + 8, where *i* is the cycle in which the issue stage takes its
 descriptor. For a descriptor accepted in cycle *a* that is *a* + 1, and the
 first such visit is *a* + 9, unless the issue stage holds the descriptor back
-(no ring write credit, a configuration access or a forced scrub in the slot)
+(no ring write credit, a SHAPER read or write or a forced scrub in the slot)
 or descriptors accepted before it still wait in the FIFO. The head is in its
 register from cycle *i* + 7, but the comparisons for a visit in *i* + 7 were
 made in *i* + 6 without it, so that visit selects the other queue's eligible

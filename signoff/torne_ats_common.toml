@@ -68,16 +68,17 @@ reason = "answer fields held stable while the acknowledge is high, captured on t
 # Port budgets of the scan ports, and of every port in shift mode
 # ------------------------------------------------------------------------------
 
-# Scan ports sit beside the ring pins, and the tester drives them with the
-# same 0.5 ns window in both modes.
+# Scan ports sit beside the ring pins. The constraints give them 0.5 ns on
+# clk (5 ns for the ring clock's chain) in the functional mode and the
+# tester's 2 ns window in the shift mode, and the budget is the smaller.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# In shift mode both clocks run at 10 ns, and the functional ports keep a
-# 0.5 ns window so that the tester's strobes stay those of the scan ports.
+# In shift mode both clocks run at 10 ns, and the functional ports are
+# budgeted at 0.5 ns.
 [[timing.port]]
 name      = "desc_*"
 modes     = ["shift"]
@@ -110,8 +111,8 @@ name      = "ring_out_*"
 modes     = ["shift"]
 output_ns = [0.0, 0.5]
 
-# With scan_mode high the reset synchronizers are bypassed, and the tester
-# drives both reset pins in the same window as its other inputs.
+# With scan_mode high the reset synchronizers are bypassed, and the
+# constraints time both reset pins as tester inputs with 500 ps of input delay.
 [[timing.port]]
 name      = "*rst_n"
 modes     = ["shift"]
