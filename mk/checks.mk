@@ -60,7 +60,7 @@ early: place
 # The testbench checks and placement run side by side, six and eight threads.
 ci:
 	$(MAKE) -j 2 function-checks place
-	$(MAKE) model-tests xcheck xcheck-selftest loop-test early scan-check eco-function-checks
+	$(MAKE) model-tests xcheck xcheck-selftest loop-test loop-window early scan-check eco-function-checks
 	$(MAKE) grade-function-checks early-900 metal-function-checks metal-900-function-checks
 	@echo "ci: every check passed"
 

@@ -14,7 +14,7 @@ LOOP_ROUTED_SPEF     ?= build/flow/6_final.spef
 
 export LOOP_BUILD LOOP_FILES LOOP_DATABASE LOOP_ROUTED_DATABASE LOOP_ROUTED_SPEF
 
-.PHONY: loop-test loop-timing loop-placed loop-routed
+.PHONY: loop-test loop-window loop-timing loop-placed loop-routed
 
 # ------------------------------------------------------------------------------
 # Both forms against the standard's update (Icarus)
@@ -26,6 +26,20 @@ loop-test:
 	  $(LOOP_FILES) tests/loop/ats_loop_test.sv
 	vvp -n $(LOOP_BUILD)/loop_test.vvp $(LOOP_ARGS) | tee $(LOOP_BUILD)/loop_test.log
 	grep -q "^LOOP PASS" $(LOOP_BUILD)/loop_test.log
+
+# ------------------------------------------------------------------------------
+# Time window against the standard's unclamped update
+# ------------------------------------------------------------------------------
+
+# Base bounds, then the metal-only revisions' limit of 2^29 ns for a field of
+# 0 with their sweep bound of 2^28 ns. The old clamp (2^30 ns, sign-only
+# stale test) must fail, so a pass means something.
+loop-window:
+	python3 tests/loop/window_check.py --sequences 20000 --seed 1
+	python3 tests/loop/window_check.py --sequences 20000 --seed 2 \
+	  --sweep 0x10000000 --zero-limit 0x20000000
+	! python3 tests/loop/window_check.py --sequences 20000 --seed 1 \
+	  --clamp-age 0x40000000 --stale-bits 1
 
 # ------------------------------------------------------------------------------
 # Synthesis and SS timing of each form
