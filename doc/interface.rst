@@ -181,12 +181,13 @@ These results equal the standard's exactly under three conditions: *L* and
 sweep. In the metal-only revisions the last bound is 2^28 ns, because a group
 eligibility time can lie up to 2^29 ns ahead of ``time_now`` there
 (Torne-ATS specification, section 9.7). After a core reset every bucket-empty
-and group eligibility time reads ``time_now`` - 2^30 (full bucket, idle
-group). A background scrub clamps every stored time that is older than
-``time_now`` - 2^30 to that value, so every stored time stays within 2^31 ns
-of ``time_now`` and compares correctly. Under
-the conditions above a clamped time still reads as a full bucket or an idle
-group, so the scrub is not visible at the ports. It takes one issue slot per
+and group eligibility time reads ``time_now`` - (2^30 + 2^28 - 2^14) (full
+bucket, idle group). A background scrub sets every stored time that is older
+than ``time_now`` - (2^30 + 2^28 - 2^14) to that value, so every stored time
+stays within 2^31 ns of ``time_now`` and compares correctly. Under the
+conditions above such a time plus *L* is never after the arrival time, so a
+clamped time gives the results of the older time that it replaces and the
+scrub is not visible at the ports. It takes one issue slot per
 shaper and group, an idle slot where there is one, or one slot in 65,536
 otherwise, so a sweep of the 1,024 shapers takes 1,024 cycles on an idle unit
 and at most 2^26 cycles under full load.
@@ -390,8 +391,8 @@ at which ``rst_n`` is sampled high. The ring domain behaves alike on
 A core reset alone empties the descriptor FIFO and every queue without
 returning their pointers, clears the drop counters and the occupancy counters,
 and then initializes every parameter word to 0 and every stored
-bucket-empty and group eligibility time to ``time_now`` - 2^30, which takes 256
-cycles. ``desc_ready``, every ``relg_valid`` and ``drop_valid`` are low from
+bucket-empty and group eligibility time to ``time_now`` - (2^30 + 2^28 -
+2^14), a full bucket and an idle group, which takes 256 cycles. ``desc_ready``, every ``relg_valid`` and ``drop_valid`` are low from
 the first cycle in reset until the initialization has ended (``desc_ready``) or
 until there is something to send. A descriptor accepted in the cycle before the
 core enters reset is discarded. The ring node keeps running and answers every

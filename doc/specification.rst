@@ -272,8 +272,9 @@ instead (section 9.6).
 
 The field widths bound the durations. The reciprocal rate is below 2^14 ns per
 byte, so the lowest rate is 488 kb/s. The length is below 2^14 bytes and the
-burst below 2^16 bytes. Hence *L* is below 2^28 ns, *F* is at most 2^30 -
-16,448 ns, and *M* is below 2^26 ns (67 ms). The 13-bit residence field keeps
+burst below 2^16 bytes. Hence *L* is below 2^28 - 2^14 ns (at most
+268,419,056 ns), *F* is at most 2^30 - 16,448 ns, and *M* is below 2^26 ns
+(67 ms). The 13-bit residence field keeps
 that range at a step of 8.2 us, which frees three bits of the word for the
 shaper's queue number.
 
@@ -365,33 +366,74 @@ comparison (``make -f tests/loop/loop.mk loop-test``).
 ---------------
 
 All times are 32-bit nanosecond counts, and two times compare by the sign of
-their 32-bit difference. A comparison is therefore correct while the two values
-lie less than 2^31 ns apart. Each comparison in the loop reduces to the
-difference of two of *B*, *G* and *A* plus a term between 0 and 2^30 ns, or
-less than 2^28 ns in magnitude. The rewritten form therefore equals the
-standard's while *B*, *G*, *A* and ``time_now`` lie within 2^30 ns of each
-other. The following keep them there:
+their 32-bit difference, which is correct while they lie less than 2^31 ns
+apart. The scrub (section 4.5) keeps the stored times near ``time_now``. It
+treats a bucket or group time as stale once it lags ``time_now`` by more than
+the clamp age *C* = 2^30 + 2^28 - 2^14 ns (1,342,160,896 ns) and writes the
+clamp value ``time_now - C`` in its place.
 
-* A passing frame writes ``G' = ET``, between *A* and ``A + M``, and a bucket
-  time between ``A + D`` and ``A + M + L``. Both lie less than 2^30 ns behind
-  *A* and less than 2^29 ns ahead of it.
-* The scrub (section 4.5) raises any stored time that has fallen more than
-  2^30 ns behind ``time_now`` to the clamp value, ``time_now - 2^30``.
-* The arrival time lags ``time_now`` only by the frame's reception and the
-  classifier's processing.
+The clamp age is set by the conditions of the Torne-ATS interface
+specification, section 3.2, under which the results must equal the
+standard's: the arrival lags ``time_now`` by less than 2^30 ns - *F*, and
+``time_now`` advances by less than 2^29 ns during one sweep of the scrub
+(*S* below). A time *T* at least *C* behind ``time_now`` gives
+``T + L <= A`` for every later arrival, because *L* is below 2^28 - 2^14 ns,
+and ``T + F < A`` as well. In the standard's update such a time therefore
+plays no part: *ET* is ``max(A, G)``, the bucket reads as full and ``B'`` is
+``ET + D``. The clamp value gives exactly these results, and so does the
+stale time that it replaces. An idle group compares the same way, since only
+``G <= A`` matters for it. A clamp age of 2^30 ns is too short: a clamped
+bucket plus an *L* above *F* can then be later than an arrival that lags by
+more than 2^30 ns - *L*, and it sets *ET*.
 
-Between two visits of the scrub a stored time can age by up to one sweep (84
-ms, below 2^27 ns) past the 2^30 ns bound. The comparisons still hold. A
-difference that involves such an old time stays above -(2^30 + 2^27 + 2^26) ns,
-inside the signed range. On the other side a bucket time runs at most ``M + L``
-ahead of its group's time, because each passing frame writes both and no update
-lowers a group time. The largest difference therefore stays below 2^29 + 2^30
-ns.
+A passing frame writes ``G' = ET``, between *A* and ``A + M``, and a bucket
+time ``B' <= G' + max(0, D)``, which is more than ``A - F`` (section 4.2).
+Updates by other shapers of the group only raise *G*, and the scrub raises
+only the time that it clamps, so a bucket time stays less than 2^28 ns ahead
+of its group's time while its shaper keeps its scheduler group. A stored time lags ``time_now`` by at most *C* plus the
+advance of ``time_now`` since the clamp value's sample, which is below *S*
+until the next visit of the scrub. The stored times therefore lie within the
+bounds below. *S* is counted from the clamp value's sample, two cycles before
+its write.
 
-The clamp value reads as an idle group and as a full bucket, so a clamped
-shaper behaves as one that has been idle for longer. The bucket reads as full
-while *F* plus the arrival's lag behind ``time_now`` stays below 2^30 ns, which
-the maximum *F* allows for any lag below 16 us.
+.. table:: Stored times against ``time_now``
+
+   ====== ================================ ================================
+   Time   Earliest                         Latest
+   ====== ================================ ================================
+   *A*    ``time_now`` - 2^30 + *F*        ``time_now``
+   *G*    ``time_now`` - *C* - *S*         ``time_now`` + *M*
+   *B*    ``time_now`` - *C* - *S*         ``time_now`` + *M* + 2^28
+   ====== ================================ ================================
+
+Every comparison of the loop reads the sign of one of the differences below.
+With *M* below 2^26 ns and *S* below 2^29 ns each stays below 2^31 ns in
+magnitude. The scrub's age test reads an age from -2^30 to 0 ns as stale and
+one from 0 to 3 x 2^30 ns as not. The margins below are to 2^31 ns, and for
+the two age tests to 3 x 2^30 ns.
+
+.. table:: Loop comparisons
+
+   ====================== =========================== ============================== ==================
+   Difference             Signal in                   Largest magnitude (ns)         Margin (ns)
+                          ``ats_shaper_loop``
+   ====================== =========================== ============================== ==================
+   ``B + L - A``          ``scheduler_minus_arrival`` *C* + *S*                      2^28 + 2^14
+   ``B + L - G``          ``scheduler_minus_group``   *C* + *S* + *M*                2^28 - 2^26 + 2^14
+   ``G - A``              ``group_minus_arrival``     *C* + *S*                      2^28 + 2^14
+   ``B + max(L, F) - A``  ``candidate_minus_arrival`` *C* + *S*                      2^28 + 2^14
+   ``B + max(L, F) - G``  ``candidate_minus_group``   *C* + *S* + *M*                2^28 - 2^26 + 2^14
+   ``A + M - G``          ``group_headroom``          *C* + *S* + *M*                2^28 - 2^26 + 2^14
+   ``A + M - L - B``      ``bucket_headroom``         *C* + *S* + *M*                2^28 - 2^26 + 2^14
+   ``B - (time_now - C)`` ``bucket_age``              -*S* to *C* + *S* + *M* + 2^28 2^30 - 2^26 + 2^14
+   ``G - (time_now - C)`` ``group_age``               -*S* to *C* + *S* + *M*        2^30 + 2^28 - 2^26 + 2^14
+   ====================== =========================== ============================== ==================
+
+The loop window check (``make loop-window``) runs random sequences of frames,
+idle stretches and scrubs through the loop's 32-bit equations and through the
+standard's update on unbounded times, at and inside these bounds, and
+compares the check and *ET* of every frame. Its figures are in the record
+Release 1.2.
 
 The metal-only revisions allow a limit of 2^29 ns, and section 9.7 repeats this
 derivation for them.
@@ -417,15 +459,18 @@ sweep takes 256 cycles. The bucket rows are written in its first 128 cycles and
 the group rows in its first 64, both halves of each word at once.
 
 The clamp value is ``time_west`` (``time_now`` registered at the west edge)
-registered once more, less 2^30. In the cycle of the write it is therefore the
-value of ``time_now`` two cycles earlier less 2^30. Being 2.5 ns older than
-the exact value, it only makes a clamped time read as idle for slightly longer.
+registered once more, less the clamp age *C* = 2^30 + 2^28 - 2^14 ns
+(section 4.3). In the cycle of the write it is therefore the value of
+``time_now`` two cycles earlier less *C*. Being 2.5 ns older than the exact
+value in operation, it only makes a clamped time read as idle for slightly
+longer.
 
 Afterwards a scrub operation takes an idle issue slot, or the slot after 65,535
 cycles without a scrub if none is idle. It reads one bucket time and one group
-time and clamps either to the clamp value if it is older. Its shaper and group
-numbers count up by one with each scrub. A sweep of the 1,024 shapers therefore
-takes at most 2^26 cycles (83.9 ms), against a window of 2^30 ns (1,074 ms). A
+time and writes the clamp value in place of either if its age against the
+clamp value lies between -2^30 and 0 ns. Its shaper and group numbers count up
+by one with each scrub. A sweep of the 1,024 shapers therefore takes at most
+2^26 cycles (83.9 ms), against a sweep bound of 2^29 ns (537 ms). A
 forced scrub costs one descriptor slot in 65,536, which leaves 999.98
 descriptors per 1,000 cycles.
 
@@ -1024,80 +1069,47 @@ the base, 8,796 patched). In the layout the change is made from spare cells.
 9.7 Time window with a limit of 2^29 ns
 ---------------------------------------
 
-The derivation of section 4.3 is repeated here for *M* up to 2^29 ns, under
-the same conditions. *L* is below 2^28 ns and *F* below 2^30 ns (section 4.1),
-the arrival time lags ``time_now`` by less than 16 us (below 2^14 ns), and a
-scrub sweep takes at most 2^26 cycles, so ``time_now`` advances by less than
-2^27 ns during one sweep (*S* below). The clamp value is ``time_now - 2^30``
-of two cycles earlier. As in section 4.3, each shaper is taken to keep its
-scheduler group.
-
-A passing frame writes ``G' = ET``, between *A* and ``A + M``. Each of the
-three candidates of the bucket update (section 4.2) exceeds its counterpart in
-``ET = max(A, G, B + L)`` by at most ``max(0, D)``, so ``B' <= G' + max(0, D)``,
-and ``B'`` is at least ``A + D``, which is more than ``A - F``. Updates by other
-shapers of the group only raise *G*, and a scrub raises only the time that it
-clamps. A bucket time therefore stays less than 2^28 ns ahead of its group's
-time. The stored times lie within the bounds below at every cycle.
-
-.. table:: Stored times against ``time_now`` in the metal-only revisions
-
-   ====== ================================ ================================
-   Time   Earliest                         Latest
-   ====== ================================ ================================
-   *A*    ``time_now`` - 2^14              ``time_now``
-   *G*    ``time_now`` - 2^30 - *S*        ``time_now`` + 2^29
-   *B*    ``time_now`` - 2^30 - *S*        ``time_now`` + 2^29 + 2^28
-   ====== ================================ ================================
-
-The latest times follow from the limit, since *A* is never after
-``time_now``. The earliest follow from the scrub, which clamps a time that has
-fallen more than 2^30 ns behind, while a passing frame writes times less than
-2^30 ns behind ``time_now``, because *F* plus the arrival's lag stays below
-2^30 ns. Every comparison of the loop reads the sign of one of the differences
-below, and each stays below 2^31 ns in magnitude with *S* at its bound. The
-figures leave out the 2.5 ns lag of the clamp value.
+The derivation of section 4.3 is repeated here for *M* up to 2^29 ns, with
+the same clamp age *C* = 2^30 + 2^28 - 2^14 ns and the same stale test. The
+conditions are those of the Torne-ATS interface specification, section 3.2,
+for the metal-only revisions: the arrival lags ``time_now`` by less than
+2^30 ns - *F*, and ``time_now`` advances by less than 2^28 ns during one
+sweep of the scrub (*S*, counted from the clamp value's sample). The clamp age
+does not depend on *M*, so a clamped or stale time gives the standard's
+results here as in section 4.3. The stored times lie within the bounds of
+that section with *M* = 2^29 ns, and the loop's differences within the
+bounds below.
 
 .. table:: Loop comparisons with a limit of 2^29 ns
 
-   ========================= =========================== ================== ===========
-   Difference                Signal in                   Largest magnitude  Margin to
-                             ``ats_shaper_loop``         (ns)               2^31 (ns)
-   ========================= =========================== ================== ===========
-   ``B + L - A``             ``scheduler_minus_arrival`` 2^30 + 2^27        2^30 - 2^27
-   ``B + L - G``             ``scheduler_minus_group``   2^30 + 2^29 + 2^27 2^29 - 2^27
-   ``G - A``                 ``group_minus_arrival``     2^30 + 2^27        2^30 - 2^27
-   ``B + max(L, F) - A``     ``candidate_minus_arrival`` 2^30 + 2^29 + 2^14 2^29 - 2^14
-   ``B + max(L, F) - G``     ``candidate_minus_group``   2^30 + 2^29 + 2^27 2^29 - 2^27
-   ``A + M - G``             ``group_headroom``          2^30 + 2^29 + 2^27 2^29 - 2^27
-   ``A + M - L - B``         ``bucket_headroom``         2^30 + 2^29 + 2^27 2^29 - 2^27
-   ``B - (time_now - 2^30)`` ``bucket_age``              2^30 + 2^29 + 2^28 2^28
-   ``G - (time_now - 2^30)`` ``group_age``               2^30 + 2^29        2^29
-   ========================= =========================== ================== ===========
+   ====================== =========================== ============================== ==================
+   Difference             Signal in                   Largest magnitude (ns)         Margin (ns)
+                          ``ats_shaper_loop``
+   ====================== =========================== ============================== ==================
+   ``B + L - A``          ``scheduler_minus_arrival`` 2^30 + *M* + 2\ *L*            2^15
+   ``B + L - G``          ``scheduler_minus_group``   *C* + *S* + *M*                2^14
+   ``G - A``              ``group_minus_arrival``     2^30 + *M*                     2^29
+   ``B + max(L, F) - A``  ``candidate_minus_arrival`` 2^30 + *M* + 2\ *L*            2^15
+   ``B + max(L, F) - G``  ``candidate_minus_group``   *C* + *S* + *M*                2^14
+   ``A + M - G``          ``group_headroom``          *C* + *S* + *M*                2^14
+   ``A + M - L - B``      ``bucket_headroom``         *C* + *S* + *M*                2^14
+   ``B - (time_now - C)`` ``bucket_age``              -*S* to *C* + *S* + *M* + 2^28 2^30 - 2^28 + 2^14
+   ``G - (time_now - C)`` ``group_age``               -*S* to *C* + *S* + *M*        2^30 + 2^14
+   ====================== =========================== ============================== ==================
 
-The bucket age binds. A bucket time up to 2^29 + 2^28 ns ahead must still read
-as newer than the clamp value, 2^30 ns behind. A limit of 2^30 ns would carry
-the bucket age to 2^31 + 2^28 ns, and the group half of the check to 2^31 ns
-for a group at the clamp value, both outside the window. 2^29 ns is therefore
-the largest power of two that the window allows, and it leaves 2^28 ns (268
-ms) of margin.
+Four differences set a time up to 2^29 ns ahead against a clamped one, and
+with *S* at its bound of 2^28 ns they leave 2^14 ns. In operation *S* is below
+2^27 ns, which leaves 2^27 + 2^14 ns. A limit of 2^30 ns would carry these
+differences past 2^31 ns, so 2^29 ns is the largest power of two that the
+window allows. The bucket age of a time up to ``M + 2^28`` ahead of
+``time_now`` reaches 2^31 ns less 2^15 ns plus the advance of ``time_now``
+over the clamp value's two register stages. Read by its sign alone it would
+turn stale when ``time_now`` jumps, and the stale test of section 4.3 reads
+it correctly up to 3 x 2^30 ns.
 
-Four differences set a time up to 2^29 ns ahead against one that may have aged
-since its last scrub (``scheduler_minus_group``, ``candidate_minus_group``,
-``group_headroom`` and ``bucket_headroom``). They stay inside the window only
-while *S* plus the clamp value's lag is below 2^29 ns. In operation *S* is
-below 2^27 ns. For verification the Torne-ATS interface specification,
-section 3.2, bounds the advance of ``time_now`` during one sweep by 2^28 ns in
-the metal-only revisions.
-
-A random comparison of the rewritten update with the standard's, on two
-million states at and inside these bounds with *M* of 8,192 ns, 8,191 x 8,192
-ns and 2^29 ns, found no difference in the check, *ET*, ``B'`` or the scrub's
-age test. One million states under the wider bounds that the Torne-ATS
-interface specification, section 3.2, sets for verification (a lag below
-2^30 ns - *F* and a sweep below 2^28 ns) found none either. The same comparison
-with a limit of 2^30 ns, or with a sweep of just under 2^29 ns, found
-differences. It is not kept in the repository.
+The loop window check of section 4.3 runs these bounds too, with a field of
+0 giving 2^29 ns. With the new clamp age but a stale test by the sign alone
+it finds a difference, a frame passed that the standard drops.
 
 The release side sees the longer limit only through the eligibility times in
 the heads and rings, which now lie up to 2^29 + 1 ns ahead of ``time_now``
@@ -1138,18 +1150,18 @@ listed below.
                                                               547,864,650 ns
    lead of *B* over ``time_now`` grows by 12,174,770 ns a     535,689,880 ns after frame 45,
                                  frame                        never more than 2^29 ns
-   bucket time read as stale     from frame 90, 1,083,554,530 never (``bucket_age`` at most
-                                 ns ahead                     2^30 + 2^29 ns)
+   bucket time read as stale     from frame 156,              never (``bucket_age`` below
+                                 1,887,089,350 ns ahead       *C* + 2^29 + 2^28 ns)
    wrong term of the maximum     from frame 178, if the scrub never
                                  has not yet clamped *B*
    long-term rate                far above 1 Mb/s once the    1 Mb/s
                                  scrub refills the bucket
    ============================= ============================ ==============================
 
-Without a limit the 90th frame writes a bucket time more than 2^30 ns ahead
-of ``time_now``. The scrub then reads it as older than ``time_now - 2^30``,
-clamps it and so refills the bucket, and the stream is released far above its
-rate. From frame 178 on, if the scrub has not clamped *B* first,
+Without a limit the 156th frame writes a bucket time more than
+2^31 - 2^28 ns ahead of ``time_now``, whose age the scrub's test reads as
+stale (section 4.3). The scrub then clamps it and so refills the bucket, and
+the stream is released far above its rate. From frame 178 on, if the scrub has not clamped *B* first,
 ``B + L - A`` also passes 2^31 ns and the maximum picks *G* in place of
 ``B + L``. With the limit, frame 46 fails the bucket half of the
 check (``B + L - A`` of 547,864,650 ns against 536,870,912 ns) and is dropped at
