@@ -410,7 +410,9 @@ Every comparison of the loop reads the sign of one of the differences below.
 With *M* below 2^26 ns and *S* below 2^29 ns each stays below 2^31 ns in
 magnitude. The scrub's age test reads an age from -2^30 to 0 ns as stale and
 one from 0 to 3 x 2^30 ns as not. The margins below are to 2^31 ns, and for
-the two age tests to 3 x 2^30 ns.
+the two age tests to 3 x 2^30 ns. They take the arrival as not after
+``time_now``, and an arrival stamped ahead of ``time_now`` uses up margin by
+as much as it leads.
 
 .. table:: Loop comparisons
 
@@ -1098,8 +1100,9 @@ bounds below.
    ====================== =========================== ============================== ==================
 
 Four differences set a time up to 2^29 ns ahead against a clamped one, and
-with *S* at its bound of 2^28 ns they leave 2^14 ns. In operation *S* is below
-2^27 ns, which leaves 2^27 + 2^14 ns. A limit of 2^30 ns would carry these
+with *S* at its bound of 2^28 ns they leave 2^14 ns, so an arrival stamped
+more than 16 us ahead of ``time_now`` can break them there. In operation *S*
+is below 2^27 ns, which leaves 2^27 + 2^14 ns. A limit of 2^30 ns would carry these
 differences past 2^31 ns, so 2^29 ns is the largest power of two that the
 window allows. The bucket age of a time up to ``M + 2^28`` ahead of
 ``time_now`` reaches 2^31 ns less 2^15 ns plus the advance of ``time_now``

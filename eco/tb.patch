@@ -1,6 +1,6 @@
 diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
---- a/tb/ats_model.sv	2026-12-20 21:28:29.833005587 +0000
-+++ b/tb/ats_model.sv	2026-12-20 21:28:29.837782699 +0000
+--- a/tb/ats_model.sv	2026-12-23 16:25:24.196246614 +0000
++++ b/tb/ats_model.sv	2026-12-23 16:25:24.201889680 +0000
 @@ -47,10 +47,12 @@
    //     pointer out exactly once, valid only after a cycle with ready high
    //   every cycle of each release group, against the register states that
@@ -18,7 +18,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
    //   head visibility from a + 9 for a frame that reaches an empty queue, and
    //     from the port's next visit for the frame behind a moved head
    //   desc_ready and every valid low in reset, desc_ready low for the 256
-@@ -1087,6 +1089,11 @@
+@@ -1138,6 +1140,11 @@
    // head that may have been clamped compares anywhere between its own time
    // and the clamp value. Returns 0 where a head may also have been dropped,
    // since the frame behind it would then compete.
@@ -30,7 +30,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
    function automatic bit decide(int group, shadow_t state, int visit);
      int        lane;
      int        port;
-@@ -1100,6 +1107,8 @@
+@@ -1151,6 +1158,8 @@
      int        heads  [PORT_QUEUES];
      longint    low    [PORT_QUEUES];
      longint    high   [PORT_QUEUES];
@@ -39,7 +39,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
      choice_t   choice;
  
      choices.delete();
-@@ -1113,6 +1122,7 @@
+@@ -1164,6 +1173,7 @@
        heads[index]  = 0;
        low[index]    = 0;
        high[index]   = 0;
@@ -47,7 +47,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
        held          = 0;
        moved         = 0;
        if (state.count > 0 && state.first.queue == queue) begin
-@@ -1139,6 +1149,7 @@
+@@ -1190,6 +1200,7 @@
        heads[index]  = head;
        low[index]    = frames[head].rounded;
        high[index]   = later(frames[head].rounded, limit + 1 - WINDOW);
@@ -55,7 +55,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
      end
  
      for (int take_low = 0; take_low < 2; take_low++)
-@@ -1146,12 +1157,15 @@
+@@ -1197,12 +1208,15 @@
          if (take_low != 0 && status[0] == 0 || take_low == 0 && status[0] == 2 ||
              take_high != 0 && status[1] == 0 || take_high == 0 && status[1] == 2)
            continue;
@@ -74,8 +74,8 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
            choice.valid       = 1'b1;
            choice.frame.slot  = heads[index];
 diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
---- a/tb/torne_ats_tb.sv	2026-12-20 21:28:29.833314473 +0000
-+++ b/tb/torne_ats_tb.sv	2026-12-20 21:28:29.837031036 +0000
+--- a/tb/torne_ats_tb.sv	2026-12-23 16:25:24.196359646 +0000
++++ b/tb/torne_ats_tb.sv	2026-12-23 16:25:24.438629250 +0000
 @@ -186,6 +186,8 @@
    int unsigned random_states [4];
    int          bench_errors;
@@ -167,7 +167,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
      // Order per group
      for (int group = 0; group < 4; group++) begin
-@@ -2504,6 +2525,7 @@
+@@ -2505,6 +2526,7 @@
      set_ready(1, READY_LOW, 0, 1);
  
      // Two frames in the output buffer and a full queue behind them
@@ -175,7 +175,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      @(negedge clk);
      for (int index = 0; index < QUEUE_CAPACITY + 2; index++)
        old_frames.push_back(offer(130, 6, random_between(64, 1518)));
-@@ -2542,6 +2564,7 @@
+@@ -2543,6 +2565,7 @@
        wait_cycles(random_between(4, 14));
      end
      drain(80000);
@@ -183,7 +183,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
      // Old frames first and in order
      for (int index = 1; index < old_frames.size(); index++)
-@@ -2764,6 +2787,782 @@
+@@ -2840,6 +2863,782 @@
    endtask
  
    // ===========================================================================
@@ -966,7 +966,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
    // Main
    // ===========================================================================
  
-@@ -2774,6 +3573,9 @@
+@@ -2850,6 +3649,9 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", clock_period_ns));
@@ -976,7 +976,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      seed_streams(seed);
  
      // Bench state
-@@ -2810,6 +3612,7 @@
+@@ -2886,6 +3688,7 @@
      traffic_length_low = 64;
      traffic_length_high = 1518;
      ring_gap_percent   = 0;
@@ -984,10 +984,10 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      offer_slot_cycle   = -1;
      desc_ready_dropped = 1'b0;
      ring_thread_enable = 1'b0;
-@@ -2859,11 +3662,14 @@
+@@ -2935,11 +3738,14 @@
        "fairness":     begin time_ns = 64'h7000_0000;              watchdog_cycles = 20000;  end
        "separation":   begin time_ns = 64'h8000_0000;              watchdog_cycles = 20000;  end
-       "scrub":        begin time_ns = 64'h9000_0000;              watchdog_cycles = 30000;  end
+       "scrub":        begin time_ns = 64'h9000_0000;              watchdog_cycles = 50000;  end
 +      "class7":       begin time_ns = 64'ha000_0000;              watchdog_cycles = CLASS_CYCLES; end
        default: begin
          time_ns = 0;
@@ -999,7 +999,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      time_now = time_ns[31:0];
  
      started = 1'b1;
-@@ -2875,7 +3681,7 @@
+@@ -2951,7 +3757,7 @@
      join_none
      if (!(test_name inside {"workload", "latency", "shaper", "queues", "refill", "backpressure",
                              "config", "reset_core", "random", "fairness", "separation",
@@ -1008,7 +1008,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
        fail($sformatf("unknown run %s", test_name));
        finish_run();
      end
-@@ -2977,5 +3783,25 @@
+@@ -3053,5 +3859,25 @@
        finish_run();
      end
    end

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
---- a/tb/ats_model.sv	2026-12-23 00:40:17.449258442 +0000
-+++ b/tb/ats_model.sv	2026-12-23 00:41:15.143077121 +0000
+--- a/tb/ats_model.sv	2026-12-23 16:25:24.624135093 +0000
++++ b/tb/ats_model.sv	2026-12-23 16:25:24.629546043 +0000
 @@ -34,7 +34,9 @@
    //
    // Checked exactly:
@@ -12,7 +12,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
    //   drop order and pointer, and the drop cycle a + 7 whenever the issue
    //     stage cannot have held the descriptor: a credit is taken as back one
    //     cycle after its ring write, bounded by the write buffer ahead of it
-@@ -117,6 +119,7 @@
+@@ -127,6 +129,7 @@
    localparam int     SCRUB_FORCED = 65536;
    localparam int     STILL_OPEN   = 32'h7fff_ffff;
    localparam longint WINDOW       = 64'sd1073741824;
@@ -20,7 +20,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
  
    // Register map
    localparam logic [15:0] SHAPERS_END    = 16'h0400;
-@@ -438,6 +441,12 @@
+@@ -458,6 +461,12 @@
    // Shaper update (IEEE 802.1Qcr, steps 1 to 5)
    // ---------------------------------------------------------------------------
  
@@ -33,7 +33,7 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
    function automatic outcome_t update(logic [63:0] word, logic [13:0] length, longint arrival,
                                        longint bucket_empty, longint group_eligible);
      outcome_t result;
-@@ -456,7 +465,7 @@
+@@ -476,7 +485,7 @@
      result.group       = int'(word[62:56]);
      result.queue       = int'(word[53]);
      result.eligibility = eligibility;
@@ -43,8 +43,8 @@ diff -ruN a/tb/ats_model.sv b/tb/ats_model.sv
      if (eligibility < bucket_empty + full)
        result.bucket_next = bucket_empty + recovery;
 diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
---- a/tb/torne_ats_tb.sv	2026-12-23 00:40:17.449577791 +0000
-+++ b/tb/torne_ats_tb.sv	2026-12-23 00:49:02.506849905 +0000
+--- a/tb/torne_ats_tb.sv	2026-12-23 16:25:24.624215704 +0000
++++ b/tb/torne_ats_tb.sv	2026-12-23 16:25:24.885303057 +0000
 @@ -186,6 +186,8 @@
    int unsigned random_states [4];
    int          bench_errors;
@@ -144,7 +144,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
  
  
      if (arrival > model.now - 16) begin
-@@ -2764,6 +2807,475 @@
+@@ -2840,6 +2883,475 @@
    endtask
  
    // ===========================================================================
@@ -620,7 +620,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
    // Main
    // ===========================================================================
  
-@@ -2774,6 +3286,9 @@
+@@ -2850,6 +3362,9 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", clock_period_ns));
@@ -630,10 +630,10 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      seed_streams(seed);
  
      // Bench state
-@@ -2859,11 +3374,14 @@
+@@ -2935,11 +3450,14 @@
        "fairness":     begin time_ns = 64'h7000_0000;              watchdog_cycles = 20000;  end
        "separation":   begin time_ns = 64'h8000_0000;              watchdog_cycles = 20000;  end
-       "scrub":        begin time_ns = 64'h9000_0000;              watchdog_cycles = 30000;  end
+       "scrub":        begin time_ns = 64'h9000_0000;              watchdog_cycles = 50000;  end
 +      "metal":        begin time_ns = 64'hb000_0000;              watchdog_cycles = METAL_CYCLES; end
        default: begin
          time_ns = 0;
@@ -645,7 +645,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
      time_now = time_ns[31:0];
  
      started = 1'b1;
-@@ -2875,7 +3393,7 @@
+@@ -2951,7 +3469,7 @@
      join_none
      if (!(test_name inside {"workload", "latency", "shaper", "queues", "refill", "backpressure",
                              "config", "reset_core", "random", "fairness", "separation",
@@ -654,7 +654,7 @@ diff -ruN a/tb/torne_ats_tb.sv b/tb/torne_ats_tb.sv
        fail($sformatf("unknown run %s", test_name));
        finish_run();
      end
-@@ -2977,5 +3495,24 @@
+@@ -3053,5 +3571,24 @@
        finish_run();
      end
    end
