@@ -107,6 +107,41 @@ dict for {net loads} $slow_loads {
 }
 puts "Nets split for slew: [dict size $slow_loads]"
 
+# The tree builder can leave a leaf buffer far from its loads, and the leaf
+# wire alone then breaks sign-off's 60 ps clock slew limit at TT (92 ps on
+# 15 ring_clk flops 75 um from their buffer). On such a wire the slew at SS
+# is within a few ps of that at TT, so each net with a register clock pin
+# above 45 ps at SS gets a buffer of its driver's cell at the centre of its
+# loads. The hold repair below then sees the new latency.
+set clock_slew_target 45
+sta::set_cmd_scene [sta::find_scene ss]
+set slow_clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_target} {
+    dict set slow_clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+
+set index 0
+foreach net [dict keys $slow_clock_nets] {
+  set loads  [get_pins -of_objects [get_nets $net] -filter "direction==input"]
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+  set cell   [get_property [get_cells -of_objects $driver] ref_name]
+  set x 0
+  set y 0
+  foreach load $loads {
+    set location [[sta::sta_to_db_inst [$load instance]] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set count [llength $loads]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    -location $location -buffer_name clock_split[incr index]
+  puts [format "Clock split on %s: %d loads at %s, %s" $net $count $location $cell]
+}
+puts "Clock nets split for slew: [dict size $slow_clock_nets]"
+
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -122,7 +122,7 @@ default `/opt/orfs/flow`). The test command that CI runs is `make ci`
 
 | Command | Result |
 |---|---|
-| `make ci` | testbench with coverage and mutants, memory model tests, four-state check, loop test, base placement with its floorplan check and early sign-off, scan shift simulation, the ECO revision's lock, design and bench checks, and the speed grade's lock and design checks and early sign-off |
+| `make ci` | testbench with coverage and mutants, memory model tests, four-state check, loop test and time window check, base placement with its floorplan check and early sign-off, scan shift simulation, the ECO revision's lock, design and bench checks, and the speed grade's lock and design checks and early sign-off |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `views` | the base revision's flow stages in `build/flow/`, each run again only when an input changes |
 | `make eco-source`, `make eco-tc7` | the ECO revision's patched RTL and bench, and the class-7 ECO on the routed base to its own final database and GDS |
 | `make place-900`, `grt-900`, `final-900` | the speed grade's flow in `build/flow_900/` on the base revision's outline |
@@ -130,7 +130,7 @@ default `/opt/orfs/flow`). The test command that CI runs is `make ci`
 | `make signoff` | every configuration to GDS, then `signoff run` and the project's own checks on each (`signoff-base`, `signoff-eco` or `signoff-900` for one) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every configuration in `build/handoff/` |
 | `make measure-<revision>` | the measurements of the integration notes on a signed-off revision, in `build/measure/` |
-| `make xcheck`, `make scan-check`, `make loop-timing` | four-state reset check, scan shift through every chain, shaper loop forms at SS |
+| `make xcheck`, `make scan-check`, `make loop-timing`, `make loop-window` | four-state reset check, scan shift through every chain, shaper loop forms at SS, shaper loop and scrub against the standard's unclamped update |
 
 `SIGNOFF_FLAGS=--record` makes the sign-off targets renew
 `runs/signoff.csv`. On this machine `make signoff` takes about 3 h 10 min
