@@ -68,11 +68,13 @@ proc driver {net} {
 
 # Loads that continue a chain from a net: a scan flop's SI or a scan_out
 # port, directly or through buffers and inverters added by the flow. Each
-# load carries the inversions on its way.
+# load carries the inversions on its way. Hold repair has put eight buffers
+# in series between scan_in[0] and its first flop, so the search goes 32
+# levels deep.
 proc chain_loads {net} {
   set found {}
   set frontier [list [list $net 0]]
-  for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+  for {set level 0} {$level < 32 && [llength $frontier]} {incr level} {
     set next {}
     foreach item $frontier {
       lassign $item net inversions
