@@ -42,11 +42,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The ECO plan reconnects 39 nets on the speed grade's 1.2 base: 14 new
-# ones and 25 existing ones, eight of them tie nets.
+# The ECO plan reconnects 40 nets on the speed grade's base: 15 new ones
+# and 25 existing ones. The new count follows the patched cone's mapping
+# onto spares, which took 14 gates on the base built before the scrub's
+# clamp age changed and 15 on the present one.
 [[goal]]
 figure = "nets_rerouted"
-max    = 39
+max    = 40
 
 # ------------------------------------------------------------------------------
 # Modes
