@@ -660,9 +660,11 @@ listed below.
        differently for a ``max_residence`` of 0.
      - medium
      - ``torne_ats_900-metal`` makes the same change on the speed grade.
-     - ``torne_ats_900-metal`` built on the 1.2 speed grade; its sign-off
-       with ``--only`` passed LVS and equiv and failed frozen M1 only, as
-       the 800 MHz revision does. The full sign-off has not run.
+     - ``torne_ats_900-metal`` built on the 1.2 speed grade. Its full
+       sign-off in the release 1.2 rebuild passed LVS, equiv and goals and
+       failed routing and drc on seven corner-spacing markers of the metal
+       route, with frozen M1 open, as the 800 MHz revision does. Both stand
+       in the pending list.
    * - R1
      - A changed net rerouted whole on M2 to M4 loses any base wiring on M1
        or on M5 and above, such as a long field or term net between the
@@ -725,7 +727,8 @@ listed below.
      - ``base_layers`` holds every cell in its place, macros included. The
        chains are held by the floorplan and scan check and the scan shift
        on each metal revision's final database.
-     - Not yet run on a metal revision.
+     - Release 1.2 rebuild: floorplan check and shift 17 of 17 passed on
+       both metal revisions' final databases.
    * - R8
      - The interface specification, which the bench is written from, did
        not give the rule of the metal revisions.
@@ -769,8 +772,12 @@ below, with the run that covers each fix.
      - Before a release make starts, the pending list holds only items that
        fail on its inputs.
      - No pending row stood before the 1.2 base's sign-off, which passed
-       in its own make. The release make of all configurations has not
-       run yet.
+       in its own make. The release 1.2 rebuild built all five
+       configurations from empty folders on commits that changed no input
+       of a stage already run, apart from the ECO stage change of e766e6b,
+       whose later stages all ran again. Its sign-offs ran one or two at a
+       time rather than as one ``make signoff``, and the metal-only
+       revisions' pending rows were written after their sign-offs.
    * - H3
      - The class-7 stage's hold repair branch had never run.
      - medium
@@ -778,7 +785,8 @@ below, with the run that covers each fix.
        (``ECO_HOLD_THRESHOLD``), with the repair margin counted above it.
      - The resume entry (``ECO_RESUME``) on the release 1.1 class-7
        database passed straight through the check at +9.4 and +6.9 ps
-       (SS and FF). The branch itself has not run.
+       (SS and FF). In the release 1.2 rebuild the check again found every
+       scene at or above 0 ps. The branch itself has not run.
    * - H4
      - The shift constraints found scan flops by the ``SDF*`` name prefix,
        and skipped the case setting silently when none was found.

@@ -80,6 +80,15 @@ runs that decided something are listed after the table.
    900 1.2 run 2 grt         225fa75  global route   +111.4    0         -14.6     0                 -      -
    900 1.2 run 2 sign-off    196d703  final          +146.0    0         +4.0      0                 0      8,884
    900 1.2 metal ECO         1477561  metal route    -         -         -         -                 0      -
+   800 1.2 rebuild grt       0945900  global route   +133.3    0         +0.5      0                 -      -
+   800 1.2 rebuild final     268104a  final          +159.7    0         +5.1      0                 0      8,843
+   800 1.2 rebuild sign-off  268104a  final          +159.7    0         +5.1      0                 0      8,843
+   800 1.2 clock split       e766e6b  final          +155.8    0         +6.3      0                 0      8,844
+   900 1.2 rebuild grt       0945900  global route   +96.3     0         -7.6      0                 -      -
+   900 1.2 rebuild sign-off  e766e6b  final          +113.6    0         +6.2      0                 0      8,876
+   800 1.2 class-7 sign-off  7822093  final          +154.3    0         +6.6      0                 0      -
+   800 1.2 metal sign-off    7822093  metal route    +155.8    0         +6.3      0                 7      -
+   900 1.2 metal sign-off    7822093  metal route    +113.5    0         +6.2      0                 7      -
    ========================= ======== ============== ========= ========= ========= ================= ====== ==============
 
 The RTL is frozen from commit 36f6284 on, with the changes of the second
@@ -111,3 +120,4 @@ Records:
 - Metal-only route of changed nets on the release 1.1 base (``metal_route_trial.rst``)
 - Setup margin of the tree stage's repair (``reset_fanout_sizing.rst``)
 - Release 1.2: spare cells and the metal-only revisions (``release_1_2.rst``)
+- Release 1.2 rebuilt with the scrub clamp age mended (``release_1_2_rebuild.rst``)

@@ -282,3 +282,7 @@ on the 1.2 databases, and ``make measure-<revision>`` has not been run.
 The base's clock pin slew (57.8 ps against 60 ps) and register skew
 (59.9 ps against 62.5 ps) rose against release 1.1, and their cause was not
 traced.
+
+Release 1.2 was then rebuilt in full with the scrub's clamp age mended. The
+record Release 1.2 rebuilt with the scrub clamp age mended gives those runs,
+which supersede the figures above.

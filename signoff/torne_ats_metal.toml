@@ -42,8 +42,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The ECO plan reconnects 40 nets on the 1.2 base: 15 new ones, 13 field
-# bits, the reset, the three old D nets and eight tie nets.
+# The ECO plan reconnects 40 nets on the base: 14 new ones and 26 existing
+# ones (field bits, the reset, the three old D nets and tie nets).
 [[goal]]
 figure = "nets_rerouted"
 max    = 40

@@ -7,49 +7,40 @@ from its shaper and scheduler group in a one-cycle read-modify-write loop,
 drops frames that would exceed their maximum residence time or find their
 queue full, and holds the rest in 32 shaped queues (two per egress port)
 until four release selectors hand them to egress. The block is one flat
-level in ASAP7 with 17 SRAM macros and about 53,000 cells.
+level in ASAP7 with 17 SRAM macros and about 56,000 cells.
 
 ![Routed Torne-ATS, M2 blue, M3 green, M4 red](runs/layout.png)
 
 The picture is drawn by `flow/layout_picture.py` from the GDS of the final
-base revision of the release 1.1 run (commit ba8e190). It is 223 um wide and
-shows the signal metals M2 to M4. The macros have no layout of their own in
-the kit, so they appear as the black rectangles of the north and south rows.
+base revision of the release 1.2 run (base built on commit 0945900, ECO
+stage from e766e6b). It is 223 um wide and shows the signal metals M2 to M4.
+The macros have no layout of their own in the kit, so they appear as the
+black rectangles of the north and south rows.
 
 ## 1 Status
 
 Each release is named by its commit. A fresh clone of main holds no tag, so
-no tag is claimed. Release 1.0 is commit 8e49630. Release 1.1 is commit
-d0ba069, whose flow, constraints and RTL are those of commit ba8e190, and
-later commits change no flow stage input. The RTL is frozen from commit
-36f6284 on.
+no tag is claimed. Release 1.0 is commit 8e49630 and release 1.1 is commit
+d0ba069 (flow, constraints and RTL of ba8e190). Release 1.2 adds spare cells
+to the base layout of both grades, the metal-only revisions
+`torne_ats-metal` and `torne_ats_900-metal`, which give a `max_residence` of
+0 a limit of 2^29 ns, and the scrub's clamp age of 2^30 + 2^28 - 2^14 ns,
+with which the shaper update equals the standard's under every condition of
+the interface specification, section 3.2. Its RTL is that of commit
+0945900. Every configuration of release 1.2 was built from empty build
+folders, and the run record Release 1.2 rebuilt with the scrub clamp age
+mended gives the runs and what was not checked.
 
-The configurations and their sign-off are listed below. The run records
-Release 1.0 and Release 1.1 give each run and end with what was not checked.
+| Configuration | Clock | Release 1.2 state | Run |
+|---|---|---|---|
+| `torne_ats` | 800 MHz | signed off: SIGNOFF PASS, 28 checks, with `--record`; own checks passed (four-state, floorplan 29 of 29, clock report, shift 17 of 17) | 0945900 run, e766e6b ECO stage, 7822093 sign-off |
+| `torne_ats-eco` | 800 MHz | signed off: SIGNOFF PASS, 29 checks, with `--record`; own checks passed (four-state check and its counter-test on the patched RTL, floorplan 29 of 29, shift 17 of 17) | class-7 stage on the base of e766e6b, 7822093 sign-off |
+| `torne_ats-metal` | 800 MHz | not signed off: SIGNOFF FAIL, 26 checks passed, goals 10 of 10 (0 cells added, removed, resized or moved, 40 nets), LVS and equiv pass; routing and drc fail on 12 and 7 spacing markers of the metal route, frozen M1 open (36 new V1 vias); all pending; own checks passed (four-state on the patched RTL, floorplan with 14 spares used and 0 faults, clock report, shift 17 of 17, layer comparison: M1 86 polygons, V4 and above equal) | base of e766e6b, 7822093 ECO stage and sign-off |
+| `torne_ats_900` | 900 MHz | signed off: SIGNOFF PASS, 29 checks, with `--record`; own checks passed (four-state, floorplan 32 of 32, clock report, shift 17 of 17 with the trace of 5f3d459) | e766e6b run and sign-off |
+| `torne_ats_900-metal` | 900 MHz | not signed off: SIGNOFF FAIL, 26 checks passed, goals 10 of 10 (0 cells changed, 40 nets), LVS and equiv pass; routing and drc fail on 7 corner-spacing markers of the metal route, frozen M1 open (36 new V1 vias); all pending; own checks passed (four-state on the patched RTL, floorplan 32 of 32 with 15 spares used, clock report, shift 17 of 17, layer comparison: M1 54 polygons, V4 and above equal) | e766e6b base and ECO stage, 7822093 sign-off |
 
-| Configuration | Clock | Status | Sign-off | Release | Run |
-|---|---|---|---|---|---|
-| `torne_ats` | 800 MHz | signed off | SIGNOFF PASS, 28 checks (29 with `--release`) | 1.1, d0ba069 | ba8e190 run, d0ba069 sign-off |
-| `torne_ats-eco` | 800 MHz | signed off | SIGNOFF PASS, 29 checks (30 with `--release`) | 1.1, d0ba069 | ba8e190 run, d0ba069 sign-off |
-| `torne_ats_900` | 900 MHz | signed off | SIGNOFF PASS, 29 checks (30 with `--release`) | 1.1, d0ba069 | d0ba069, speed grade release 1.1 run |
-
-The project's own checks passed on every final database of release 1.1.
-No item of release 1.1 is pending.
-
-Release 1.2 adds spare cells to the base layout of both grades and the
-metal-only revisions `torne_ats-metal` and `torne_ats_900-metal`, which give
-a `max_residence` of 0 a limit of 2^29 ns. Its release run is under way, and
-the state of each configuration on the 1.2 base is listed below. The run
-record Release 1.2 gives the runs. The target tables that follow keep the
-release 1.1 figures until release 1.2 is signed off in full.
-
-| Configuration | Release 1.2 state | Run |
-|---|---|---|
-| `torne_ats` | SIGNOFF PASS, 28 checks, with `--record`; own checks passed (floorplan 29 of 29, clock report) | 225fa75 run, 09ffb82 sign-off |
-| `torne_ats-metal` | built: 0 cells added, removed, resized or moved, 40 nets rerouted; first route left 3 shorts; with the route of fd98a72 (scratch copy) LVS 7 of 7, equiv and slack pass, frozen M1 fails on 32 new V1 vias (pending); not signed off | 225fa75 base, af4c300 and fd98a72 ECO route |
-| `torne_ats-eco` | class-7 stage not yet run on the 1.2 base | |
-| `torne_ats_900` | SIGNOFF PASS, 29 checks, with `--record`: setup +146.0 ps at func SS (1.1: +47.0 ps), hold +4.0 ps at FF; own checks passed (four-state, floorplan, clock report, shift 17 of 17) | 225fa75 run, af4c300 from the trial route on, 196d703 sign-off |
-| `torne_ats_900-metal` | built: 0 cells added, removed, resized or moved, 39 nets rerouted, no router marker; sign-off with `--only`: LVS 7 of 7 and equiv pass, frozen M1 fails on 32 new V1 vias (pending); not signed off | 196d703 comparison, 1477561 ECO stage |
+No script or patch of an earlier ECO was left out of this build. The
+release 1.1 figures are kept in the run records Release 1.0 and Release 1.1.
 
 ## 2 Targets and measured results
 
@@ -59,58 +50,59 @@ estimates, and the sign-off rows are kept in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +128.8 ps func, +1,018.3 ps shift, TNS 0 (func TT +267.6 ps, FF +335.7 ps); estimates, SRAM paths on typical views | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Hold at every corner, 10 ps uncertainty | >= 0 | +4.9 ps at SS, +11.0 ps at TT, +7.1 ps at FF | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Clock skew, clk | 5% of the period at port registers | port skew 22.6 ps, 40.4 ps over the tree at SS; register skew 34.4 ps at SS and 27.9 ps at FF by `scripts/clock_report.tcl` (placement wire estimate) | ba8e190 run, d0ba069 sign-off, release 1.1, sign-off and clock report on the final database |
-| Clock slew | <= 60 ps | 32.9 ps at TT | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Ring clock | 10 ns | setup and hold met at every corner | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | ba8e190 run, d0ba069 sign-off, release 1.1 (bench) |
-| Enqueue latency, uncontended | <= 10 cycles | 8 | ba8e190 run, d0ba069 sign-off, release 1.1 (bench) |
-| Release latency, uncontended | <= 9 cycles | 8 | ba8e190 run, d0ba069 sign-off, release 1.1 (bench) |
-| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Size | about 50,000 cells (limit 100,000) | 52,702 synthesized (48,884 logic cells), 55,360 placed in the final database | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Utilization | 56% | 56.3% placed with scan, 58.4% at the end with hold buffers | 8670efd, `scripts/check_floorplan.tcl`; ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.754 x 146.070 um (1.498), die 223.074 x 150.390 um (33,548 um2) | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| SLVT share | <= 35% of cells | 17.3% (9,590 of 55,360 standard cells of the final database, taps and fill left out) | ba8e190 run, d0ba069 sign-off, release 1.1, `scripts/slvt_share.tcl` on the final database |
-| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc`, `constrained` and the port buffer rule pass on all 335 signal ports | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 413,306 um of wire, 627,621 vias | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Power, workload at TT | - | 118.4 mW, 100.7 mW of it in the macros (estimate) | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.20% (15.4 mV) on the worse rail (estimate, typical-only SRAM views) | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Scan | 16 chains, 15 on clk and one on ring_clk | 9,841 flops on chains of 640 to 658 and 111; shift through every chain of the final netlist passes 17 of 17 checks | ba8e190 run, d0ba069 sign-off, release 1.1, `make scan-check` on the final database |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS >= 0 | WNS +155.8 ps func, +1,028.9 ps shift, TNS 0 (func TT +289.1 ps, FF +352.0 ps); estimates, SRAM paths on typical views | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +10.4 ps at SS, +12.5 ps at TT, +6.3 ps at FF | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Clock skew, clk | 5% of the period at port registers | port skew 23.1 ps, 39.5 ps over the tree at SS; register skew 40.1 ps at SS and 33.2 ps at FF by `scripts/clock_report.tcl` | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2, clock report on the final database |
+| Clock slew | <= 60 ps | 29.8 ps at TT | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Ring clock | 10 ns | setup and hold met at every corner | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Throughput | >= 995 descriptors per 1,000 cycles | 1000 | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 (bench) |
+| Enqueue latency, uncontended | <= 10 cycles | 8 | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 (bench) |
+| Release latency, uncontended | <= 9 cycles | 8 | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 (bench) |
+| Coverage | >= 90% of lines and branches | 99.4% lines, 98.8% branches; 96.7% of mutants caught, 100% in control logic | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Size | about 50,000 cells (limit 100,000) | 52,666 synthesized (48,848 logic cells), 56,416 placed in the final database | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Utilization | 56% | 56.6% placed with scan and spares (56.2% without), 58.8% at the end with hold buffers (58.3% without spares) | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2, `scripts/check_floorplan.tcl` |
+| Outline | about 3:2, die 33,500 to 33,600 um2 | core 218.700 x 146.070 um (1.497), die 223.020 x 150.390 um (33,540 um2) | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| SLVT share | <= 35% of cells | 17.0% (9,600 of 56,416 standard cells of the final database, taps and fill left out) | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2, `scripts/slvt_share.tcl` on the final database |
+| Port budgets (500, 625, 560 ps, 5 ns) | as specified | `sdc` and `constrained` pass | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Routing layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7, 0 router violations, 414,428 um of wire, 632,326 vias | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Power, workload at TT | - | 118.3 mW, 100.7 mW of it in the macros (estimate) | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.21% (15.5 mV) on the worse rail (estimate, typical-only SRAM views) | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2 |
+| Spares | 1.5 to 2.5% of the standard cells | 1,254 in 35 clusters, 2.27% of the other 55,162 cells, all unused | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2, `scripts/check_floorplan.tcl` |
+| Scan | 16 chains, 15 on clk and one on ring_clk | 9,876 flops on chains of 639 to 660 and 111; shift through every chain of the final netlist passes 17 of 17 checks | 0945900 run, e766e6b ECO stage, 7822093 sign-off, release 1.2, `make scan-check` on the final database |
 
 The ECO revision's main figures from the same run are listed below.
 
 | Target | Limit | ECO revision | Commit, run |
 |---|---|---|---|
-| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +133.9 ps func, +1,018.2 ps shift (estimates, SRAM paths on typical views) | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Hold at every corner | >= 0 | +5.1 ps at SS, +12.9 ps at TT, +6.9 ps at FF | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Clock slew, port skew | <= 60 ps, 5% of the period | 32.5 ps, 23.2 ps | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Static IR drop, power | <= 3% per rail | 2.20%, 118.4 mW (estimates) | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | ba8e190 run, d0ba069 sign-off, release 1.1 |
-| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | ba8e190 run, d0ba069 sign-off, release 1.1, `make scan-check` on the final database |
+| Core clock at SS | 1.25 ns, WNS >= 0 | WNS +154.3 ps func, +1,028.8 ps shift (estimates, SRAM paths on typical views) | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2 |
+| Hold at every corner | >= 0 | +16.0 ps at SS, +13.6 ps at TT, +6.6 ps at FF | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2 |
+| Clock slew, port skew | <= 60 ps, 5% of the period | 29.2 ps, 22.8 ps | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2 |
+| ECO size | at most 200 cells added or resized, 500 moved | 108 added, 0 resized, 0 moved, 8 removed | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2 |
+| Static IR drop, power | <= 3% per rail | 2.21%, 118.3 mW (estimates) | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2 |
+| DRC, LVS, frozen | clean, unchanged | clean, 11 of 11 frozen items unchanged | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2 |
+| Four-state check, scan | no unknown control output after reset, 16 chains | XCHECK PASS on the patched RTL and XCHECK FAIL on its counter-test; shift through every chain passes 17 of 17 checks | class-7 stage on the base of e766e6b, 7822093 sign-off, release 1.2, `make signoff-eco` checks on the final database |
 
 The speed grade's figures are listed below against its own limits.
 
 | Target | Limit | 900 MHz speed grade | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 38 ps uncertainty | 1.111 ns, WNS >= 0 | WNS +47.0 ps func, +870.2 ps shift (10 ns), TNS 0 (func TT +157.5 ps, FF +223.8 ps); estimates, SRAM paths on typical views | d0ba069, speed grade release 1.1 run |
-| Hold at every corner, 10 ps uncertainty | >= 0 | +16.5 ps at SS, +12.2 ps at TT, +6.2 ps at FF | d0ba069, speed grade release 1.1 run |
-| Clock skew, clk | 5% of 1.111 ns at port registers | port skew 21.4 ps (the sign-off's worst over modes and corners), 41.6 ps over the tree at SS; register skew 38.6 ps at SS and 31.1 ps at FF against 55.6 ps by `scripts/clock_report.tcl` (placement wire estimate) | d0ba069, speed grade release 1.1 run, sign-off and clock report on the final database |
-| Clock slew | <= 60 ps | 44.9 ps at TT | d0ba069, speed grade release 1.1 run |
-| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | d0ba069, speed grade release 1.1 run |
-| Throughput, latencies | >= 995 per 1,000 cycles, <= 10 and <= 9 cycles | 1000 per 1,000 cycles, 8 and 8 cycles | d0ba069, speed grade release 1.1 run (bench) |
-| Size | limit 100,000 cells | 52,702 synthesized, 55,316 placed in the final database | d0ba069, speed grade release 1.1 run |
-| Utilization | 56% at RTL freeze | 58.3% at the end with hold buffers | d0ba069, speed grade release 1.1 run |
-| Outline and drop-in | die 33,500 to 33,600 um2, same outline, pins, ports, macros and grid as the base revision | die 223.074 x 150.390 um (33,548 um2); frozen 8 of 8 against the base revision's power grid stage; floorplan check 29 of 29 with the drop-in items (0 of 17 macros moved, 77,473 supply shapes equal) | d0ba069, speed grade release 1.1 run |
-| SLVT share | <= 35% of cells | 17.3% (9,590 of 55,316 standard cells of the final database, taps and fill left out) | d0ba069, speed grade release 1.1 run, `scripts/slvt_share.tcl` on the final database |
-| Routing layers | signals M1 to M7, power M8 and M9 | 412,570 um of wire, 627,778 vias, 0 router violations | d0ba069, speed grade release 1.1 run |
-| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.37% (16.6 mV) on the worse rail (estimate) | d0ba069, speed grade release 1.1 run |
-| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | d0ba069, speed grade release 1.1 run |
-| Power, workload at TT | - | 125.8 mW (estimate) | d0ba069, speed grade release 1.1 run |
-| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | d0ba069, speed grade release 1.1 run, `make scan-check` on the final database |
+| Core clock at SS, 5% OCV, 38 ps uncertainty | 1.111 ns, WNS >= 0 | WNS +113.6 ps func, +888.9 ps shift (10 ns), TNS 0 (func TT +213.9 ps, FF +251.7 ps); estimates, SRAM paths on typical views | e766e6b run and sign-off, release 1.2 |
+| Hold at every corner, 10 ps uncertainty | >= 0 | +16.4 ps at SS, +12.5 ps at TT, +6.2 ps at FF | e766e6b run and sign-off, release 1.2 |
+| Clock skew, clk | 5% of 1.111 ns at port registers | port skew 24.7 ps, 45.0 ps over the tree at SS; register skew 46.4 ps at SS and 40.3 ps at FF against 55.6 ps by `scripts/clock_report.tcl` | e766e6b run and sign-off, release 1.2, clock report on the final database |
+| Clock slew | <= 60 ps | 32.5 ps at TT | e766e6b run and sign-off, release 1.2 |
+| Electrical (slew, load) | Liberty and SDC limits | electrical check passed, 13 of 13 items | e766e6b run and sign-off, release 1.2 |
+| Throughput, latencies | >= 995 per 1,000 cycles, <= 10 and <= 9 cycles | 1000 per 1,000 cycles, 8 and 8 cycles | e766e6b run and sign-off, release 1.2 (bench) |
+| Size | limit 100,000 cells | 52,666 synthesized, 56,790 placed in the final database | e766e6b run and sign-off, release 1.2 |
+| Utilization | 56% at RTL freeze | 58.9% at the end with spares and hold buffers (58.4% without spares) | e766e6b run and sign-off, release 1.2 |
+| Outline and drop-in | die 33,500 to 33,600 um2, same outline, pins, ports, macros and grid as the base revision | die 223.020 x 150.390 um (33,540 um2); frozen 8 of 8 against the base revision's power grid stage; floorplan check 32 of 32 with the drop-in items | e766e6b run and sign-off, release 1.2 |
+| SLVT share | <= 35% of cells | 17.1% (9,693 of 56,790 standard cells of the final database) | e766e6b run and sign-off, release 1.2, `scripts/slvt_share.tcl` on the final database |
+| Routing layers | signals M1 to M7, power M8 and M9 | 414,836 um of wire, 634,949 vias, 0 router violations | e766e6b run and sign-off, release 1.2 |
+| Static IR drop, 3 mW per SRAM | <= 3% per rail | 2.55% (17.9 mV) on the worse rail (estimate) | e766e6b run and sign-off, release 1.2 |
+| DRC, LVS | clean | 0 DRC violations on the command's deck, LVS passes | e766e6b run and sign-off, release 1.2 |
+| Power, workload at TT | - | 126.5 mW (estimate) | e766e6b run and sign-off, release 1.2 |
+| Scan | 16 chains | shift through every chain of the final netlist passes 17 of 17 checks | e766e6b run and sign-off, release 1.2, `make scan-check` on the final database with the trace of 5f3d459 |
 
 ## 3 Building
 
